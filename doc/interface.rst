@@ -163,7 +163,8 @@ Malformed commands
      channel
 
    The last two rules keep every channel's report spacing at 4N cycles or more, which the report path depends on. They
-   also mean that a cut pulse still has at least 4N samples.
+   also mean that a cut pulse still has at least 4N samples. The start-cycle history behind them belongs to the command
+   port, so it is cleared by ``rst_seq_n`` and kept through a reset of ``clk_syn`` alone.
 
 Settings take effect at a command's start. At each start cycle s0 of a well-formed command (pulse or frame step) the
 channel's active settings are loaded from its shadow registers (see `Registers`_). The shadow values used are those that
@@ -357,8 +358,9 @@ channel's next command start (see `Commands`_), except that the shadow bias sets
 
 Tables are single-port memories that the channels read while they play. A table access of a channel that has a pulse
 accepted and not yet finished at ``flux_code`` is refused at once with the busy status, and nothing is written. So
-tables are loaded while their channel is idle. A write to channel 0xf is refused if any channel is busy. Registers are
-always accessible.
+tables are loaded while their channel is idle. A write to channel 0xf is refused if any channel is busy. If a pulse
+command reaches one of the channels at about the same time, that channel may refuse while the others take the write,
+and the status is then busy. Registers are always accessible.
 
 Where requests meet
 -------------------
@@ -431,8 +433,8 @@ First access after each reset
      cycle in which ``cmd_ready`` is high is accepted and starts at its s0.
    - ``clk_ring``: a packet whose first byte arrives in the first ``clk_ring`` cycle after ``rst_ring_n`` is released is
      forwarded and performed normally.
-   - A ring access decided while the ``clk_syn`` domain is in reset, or within four ``clk_ring`` cycles after it ends, is
-     refused busy.
+   - A ring access decided while the ``clk_syn`` domain is in reset is refused busy. One decided within eight
+     ``clk_ring`` cycles after ``rst_syn_n`` is released may still be refused busy, and any later one is performed.
 
 Throughput
 ----------
@@ -440,4 +442,6 @@ Throughput
 Each channel emits one sample per ``clk_syn`` cycle, so the block reaches N GS/s (4 GS/s) when every channel chains
 pulses with no gap. The command port takes one command per ``clk_seq`` cycle and the virtual-Z port gives one word per
 ``clk_seq`` cycle. Four channels chaining minimum-length pulses (4N = 16 samples) need 4 commands and 8 words in every 8
-``clk_seq`` cycles, which both ports sustain with ``cmd_ready`` never low.
+``clk_seq`` cycles. Both ports sustain that with ``cmd_ready`` never low when the sequencer spreads the commands, one
+in every second ``clk_seq`` cycle. A burst of four commands in four consecutive cycles, repeated every 8 cycles, needs
+more report entries than the credit loop frees in time, and ``cmd_ready`` then drops for a cycle now and then.

@@ -1,0 +1,39 @@
+# Juvisy-PMS: RTL to GDS for the pms hard macro
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+SIGNOFF_CONFIG := signoff/pms.toml
+
+.PHONY: help test ci model-test vectors bench mutants early signoff lint
+
+help:
+	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
+	@echo "make bench      signoff's lock, design and bench checks on the RTL"
+	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
+	@echo "make signoff    every stage to GDS, then the whole sign-off and the project's own checks"
+
+test: ci
+
+ci: model-test bench place-ci early check-placed
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+vectors:
+	$(PYTHON) tests/cases/generate.py
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module pms $$($(PYTHON) scripts/design_files.py)
+
+# sign-off checks on the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pms
+
+-include flow/flow.mk

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
+and the plan. They worked concrete cases through it (ordinary operation; limits, errors and mode changes; budgets) and
+reported only faults that they could show with a failing case. A second reading of the plan and the requirements
+later added the cases marked SR. Each row gives the failing case, its severity, the fix now in the specification or
+the plan, and the test or run in this repository that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Entries of one word, while each pulse gives two and reserves one, lose reports when ``vz_ready`` is low under
+       chained pulses. With 8 pair entries, four channels chaining 8-sample pulses reach only 2 GS/s.
+     - high
+     - An entry is a 56-bit pair, the FIFO has 3N entries, the minimum pulse is 4N samples, and a reservation lasts
+       until the second word leaves.
+     - TBD
+   * - DR-02
+     - Commands are accepted only on even cycles and start at a fixed +22, so a 25-sample pulse cannot be followed
+       without a gap, and two channels that need the same command edge collide.
+     - high
+     - Start delay d from 0 to 2, first sample at 22 + d.
+     - TBD
+   * - DR-03
+     - A table write to a pulsing channel waits for a free SRAM cycle that never comes, and every later ring access
+       is refused.
+     - high
+     - Every ring access is decided inside its packet's forwarding window; a table access to a pulsing channel is
+       refused busy at once; registers are always accessible.
+     - TBD
+   * - DR-04
+     - With every gate closed, the ring bridge's clk_syn synchroniser never clocks, so tables can never be loaded.
+     - high
+     - The clk_syn half of the bridge is ungated and wakes the shared region.
+     - TBD
+   * - DR-05
+     - A ring write of the tuning word lands on cycle T or T + 1 depending on the ring clock's phase, so the
+       oscillator phase after a retune is random against the sequencer.
+     - medium
+     - Settings go to shadow registers that take effect at the channel's next command start.
+     - TBD
+   * - DR-06
+     - Capture at C1 contradicted the rule that clk_syn reads clk_seq registers only on aligned edges.
+     - medium
+     - clk_syn loads a clk_seq value on the unaligned edge after its launch, and clk_seq reads clk_syn registers loaded
+       on unaligned edges.
+     - TBD; sign-off timing of both crossing directions at 1 ns with no exception
+   * - DR-07
+     - Malformed pulse commands reserved a report entry and were dropped at dispatch, so eight of them blocked
+       ``cmd_ready`` for good.
+     - high
+     - Well-formedness is checked in ``cmd_intake`` before any reservation.
+     - TBD
+   * - DR-08
+     - A reset of one domain alone split crossing state: repeated or phantom reports, leaked credits, and a ring write
+       from a half-loaded packet.
+     - high
+     - A clk_syn or clk_seq reset clears both halves of the FIFO and the credits; the bridge copies on the first
+       request and drops an access whose request falls before its acknowledge; the ring side waits for acknowledge low.
+     - TBD
+   * - DR-09
+     - ``cmd_ready`` dropped only after the logic behind it had begun its reset, so handshakes completed into reset
+       and commands vanished with leaked credits.
+     - high
+     - Staggered resets: the ready drops first, the logic resets one ``clk_seq`` edge later, release in reverse.
+     - TBD
+   * - DR-10
+     - A gate-level simulation that starts a wake register at 0 keeps its gate closed through reset, so that region's
+       registers never see their synchronous reset.
+     - high
+     - Every regional gate is forced open while clk_syn is in reset.
+     - sign-off gate-level simulation from random starts and all ones; the four-state simulation (not run yet)
+   * - DR-11
+     - 340 x 68 um at 52% leaves almost nothing for logic once 12,800 scan flops are counted.
+     - high
+     - The outline is sized from the cell area after the scan swap, about 365 x 73 um, set from the first synthesis.
+     - floorplan check on the placed database (utilisation after the scan swap)
+   * - DR-12
+     - All SRAM signal pins are on the macro's west side, so they cannot face south, and side by side they face the
+       next macro.
+     - medium
+     - Macros R0 or MY, paired across a vertical routing channel of at least 5 um that opens into the logic band.
+     - floorplan check (orientation, pin side); global-route overflow at the channel mouths
+   * - DR-13
+     - Clocking the SRAMs 50 ps early uses most of the skew limit and leaves almost no SRAM input hold at FF.
+     - medium
+     - SRAM clock pins at their region's mean arrival; flops that drive SRAMs are not SLVT; hold buffers budgeted.
+     - latency and skew report with SRAM clock pins; sign-off hold at FF on SRAM pins (not run yet)
+   * - SR-1
+     - Two commands of one channel with the same start cycle (d = 2 then d = 0 one ``clk_seq`` cycle later): the second
+       replaces the first, which never ends or reports, so its credit leaks for good.
+     - high
+     - A command whose start cycle equals that of the channel's last accepted command is malformed.
+     - TBD
+   * - SR-2
+     - Cutting running pulses to 2 samples lets one channel end reports 2 cycles apart, faster than the report path
+       takes them, so a held report is overwritten and its credit leaks.
+     - high
+     - A pulse that starts less than 4N cycles after the channel's previous pulse start is malformed, so a cut pulse
+       still has 4N samples.
+     - TBD
+   * - SR-3
+     - The pulse phase could be read as an offset for one pulse or as a step into the accumulator, and a frame step
+       during a pulse would end it under the busy-channel rule.
+     - medium
+     - A pulse's phase applies to that pulse only; a frame step adds its step to the accumulator once and does not end
+       a running pulse.
+     - TBD
+   * - SR-4
+     - A reset of clk_syn alone withdrew a virtual-Z word that was being offered, splitting a pair, towards a sequencer
+       that is not in reset.
+     - high
+     - The pair being offered stays in a clk_seq register that only ``rst_seq_n`` clears; a clk_syn reset drops only the
+       entries behind it.
+     - TBD
+   * - SR-5
+     - Half length 0 was accepted with no defined waveform, and 1,024 could not be encoded.
+     - medium
+     - The half length is 11 bits wide (the former reserved bit), 1 to 1,024; 0 is malformed.
+     - TBD
