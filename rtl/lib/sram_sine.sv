@@ -1,0 +1,33 @@
+// Wrapper of the fakeram7_256x34 macro; the read word is registered only after a read, so the macro's X never leaves
+module sram_sine (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [33:0] write_data,
+  output logic [33:0] read_data
+);
+
+  logic [33:0] macro_data;
+  logic        read_issued;
+
+  fakeram7_256x34 u_macro (
+    .rd_out (macro_data),
+    .addr_in(address),
+    .we_in  (write),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (enable)
+  );
+
+  always_ff @(posedge clk) begin
+    read_issued <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
