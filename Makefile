@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/pms.toml
 
-.PHONY: help test ci model-test vectors bench mutants early signoff lint
+.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
@@ -23,8 +23,16 @@ model-test:
 vectors:
 	$(PYTHON) tests/cases/generate.py
 
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module pms $$($(PYTHON) scripts/design_files.py)
+	verilator --lint-only -Wall -Wno-fatal --bbox-unsup --top-module pms $$($(PYTHON) scripts/design_files.py) \
+	  tb/models/fakeram7_128x64.sv $(KIT_VERILOG)/fakeram7_256x34.v $(KIT_VERILOG)/fakeram_256x64.v \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# no control output unknown after any reset, in a four-state simulator
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh --self-test
 
 # sign-off checks on the sources
 bench:
