@@ -75,9 +75,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vz_stall",
+      "+test=chains",
+      "+test=busy_tables",
+      "+test=phase_offsets",
+      "+test=latency_malformed",
+      "+test=resets_full",
+      "+test=reset_phases",
+      "+test=review_cases",
+      "+test=preempt_ring",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,708 @@
+// Self-checking top-level testbench of pms, driven by tests/cases/<test>.stim
+`timescale 1ns/1ps
+
+module pms_tb;
+
+  localparam int N = 4;
+  localparam int LATENCY = 22;
+  localparam int RESET_WINDOW = 24;
+  localparam int IDLE_SETTLE = 64;
+  localparam int MAX_CYCLES = 1 << 17;
+  localparam int MAX_RING = MAX_CYCLES / 10 + 64;
+  localparam int MAX_COMMANDS = 4096;
+  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_PACKETS = 1024;
+  localparam int MAX_EVENTS = 256;
+
+  // ports
+  logic clk_syn = 1'b0;
+  logic clk_seq = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_syn_n = 1'b0;
+  logic rst_seq_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic cmd_valid = 1'b0;
+  logic [71:0] cmd_data = '0;
+  logic cmd_ready;
+  logic vz_valid;
+  logic [27:0] vz_data;
+  logic vz_ready = 1'b1;
+  logic [16*N-1:0] flux_code;
+  logic [N-1:0] flux_valid;
+  logic [8:0] ring_in = '0;
+  logic [8:0] ring_out;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  pms dut (
+    .clk_syn(clk_syn),
+    .clk_seq(clk_seq),
+    .clk_ring(clk_ring),
+    .rst_syn_n(rst_syn_n),
+    .rst_seq_n(rst_seq_n),
+    .rst_ring_n(rst_ring_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_ready(cmd_ready),
+    .vz_valid(vz_valid),
+    .vz_data(vz_data),
+    .vz_ready(vz_ready),
+    .flux_code(flux_code),
+    .flux_valid(flux_valid),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run parameters
+  real period = 1.0;
+  string test_name = "workload";
+  int end_cycle;
+  int base_phase_ps;
+  int errors = 0;
+  bit loaded = 1'b0;
+  bit latency_report = 1'b0;
+
+  // commands
+  int command_count = 0;
+  int cmd_offer [MAX_COMMANDS];
+  bit cmd_floating [MAX_COMMANDS];
+  int cmd_gap [MAX_COMMANDS];
+  logic [71:0] cmd_word [MAX_COMMANDS];
+  int cmd_kind [MAX_COMMANDS];
+  int cmd_length [MAX_COMMANDS];
+  logic [27:0] cmd_vz0 [MAX_COMMANDS];
+  logic [27:0] cmd_vz1 [MAX_COMMANDS];
+  int cmd_first_sample [MAX_COMMANDS];
+  logic [15:0] samples [MAX_SAMPLES];
+  int sample_count = 0;
+
+  // ring packets and clock phase
+  int packet_count = 0;
+  int packet_ring [MAX_PACKETS];
+  int packet_length [MAX_PACKETS];
+  logic [8:0] packet_in [MAX_PACKETS][13];
+  logic [8:0] packet_out [MAX_PACKETS][13];
+  int phase_count = 0;
+  int phase_ring [MAX_EVENTS];
+  int phase_ps [MAX_EVENTS];
+
+  // resets, vz_ready and idle codes
+  int reset_count = 0;
+  int reset_cycle [MAX_EVENTS];
+  int reset_half [MAX_EVENTS];
+  int reset_which [MAX_EVENTS];
+  int reset_level [MAX_EVENTS];
+  int vz_count = 0;
+  int vz_cycle [MAX_EVENTS];
+  int vz_mode [MAX_EVENTS];
+  int idle_count = 0;
+  int idle_channel [MAX_EVENTS];
+  int idle_from [MAX_EVENTS];
+  int idle_to [MAX_EVENTS];
+  int idle_code [MAX_EVENTS];
+
+  // workload windows
+  bit has_windows = 1'b0;
+  int full_start;
+  int full_end;
+  int idle_start;
+  int idle_end;
+
+  // expected flux: 0 idle, 1 pulse sample, 2 pulse sample that a reset may cut
+  byte expect_kind [N][MAX_CYCLES];
+  logic [15:0] expect_code [N][MAX_CYCLES];
+
+  // expected reports in port order
+  typedef struct {
+    logic [27:0] word0;
+    logic [27:0] word1;
+    int last;
+    int channel;
+    int accept;
+    bit offered;
+    bit first_taken;
+  } report_t;
+  report_t reports [$];
+
+  // expected ring output per clk_ring cycle: 0 exact, 1 exact or zero
+  logic [8:0] ring_expect [MAX_RING];
+  byte ring_loose [MAX_RING];
+  logic [8:0] ring_drive [MAX_RING];
+
+  // reset state seen by the checkers
+  int syn_assert = -1;
+  int syn_release = -1;
+  int seq_assert = -1;
+  int seq_release = -1;
+  bit syn_in_reset = 1'b0;
+  bit seq_in_reset = 1'b0;
+
+  int cycle = 0;
+  int ring_cycle = -1;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+    if (errors >= 8) begin
+      $error("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // vector file
+
+  task automatic load_vectors();
+    int fd;
+    int status;
+    byte code;
+    string line;
+    string path;
+    int value;
+    int kind;
+    path = {"tests/cases/", test_name, ".stim"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL: cannot open %s", path);
+      $error("missing vector file");
+      $finish;
+    end
+    status = $fgets(line, fd);
+    forever begin
+      status = $fscanf(fd, " %c", code);
+      if (status != 1) break;
+      case (code)
+        "T": status = $fscanf(fd, "%d %d", end_cycle, base_phase_ps);
+        "F": begin
+          status = $fscanf(fd, "%d %d", phase_ring[phase_count], phase_ps[phase_count]);
+          phase_count++;
+        end
+        "V": begin
+          status = $fscanf(fd, "%d %d", vz_cycle[vz_count], vz_mode[vz_count]);
+          vz_count++;
+        end
+        "R": begin
+          status = $fscanf(fd, "%d %d %d %d", reset_cycle[reset_count], reset_half[reset_count],
+                           reset_which[reset_count], reset_level[reset_count]);
+          reset_count++;
+        end
+        "I": begin
+          status = $fscanf(fd, "%d %d %d %d", idle_channel[idle_count], idle_from[idle_count],
+                           idle_to[idle_count], idle_code[idle_count]);
+          idle_count++;
+        end
+        "W": begin
+          status = $fscanf(fd, "%d %d %d %d", full_start, full_end, idle_start, idle_end);
+          has_windows = 1'b1;
+        end
+        "L": latency_report = 1'b1;
+        "C": begin
+          status = $fscanf(fd, "%d %d %d %h %d %d %h %h", cmd_offer[command_count], value,
+                           cmd_gap[command_count], cmd_word[command_count], cmd_kind[command_count],
+                           cmd_length[command_count], cmd_vz0[command_count], cmd_vz1[command_count]);
+          cmd_floating[command_count] = value != 0;
+          cmd_first_sample[command_count] = sample_count;
+          for (int k = 0; k < cmd_length[command_count]; k++) begin
+            status = $fscanf(fd, "%h", samples[sample_count]);
+            sample_count++;
+          end
+          command_count++;
+        end
+        "P": begin
+          status = $fscanf(fd, "%d %d", packet_ring[packet_count], packet_length[packet_count]);
+          for (int b = 0; b < packet_length[packet_count]; b++)
+            status = $fscanf(fd, "%h", packet_in[packet_count][b]);
+          for (int b = 0; b < packet_length[packet_count]; b++)
+            status = $fscanf(fd, "%h", packet_out[packet_count][b]);
+          packet_count++;
+        end
+        "E": break;
+        default: begin
+          $display("BENCH FAIL: unknown record %c in %s", code, path);
+          $error("bad vector file");
+          $finish;
+        end
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  // clocks
+
+  initial begin
+    #(period);
+    forever begin
+      clk_syn = 1'b1;
+      #(period / 2.0);
+      clk_syn = 1'b0;
+      #(period / 2.0);
+    end
+  end
+
+  initial begin
+    #(2.0 * period);
+    forever begin
+      clk_seq = 1'b1;
+      #(period);
+      clk_seq = 1'b0;
+      #(period);
+    end
+  end
+
+  function automatic real ring_edge(int r);
+    int phase;
+    phase = base_phase_ps;
+    for (int i = 0; i < phase_count; i++)
+      if (phase_ring[i] <= r)
+        phase = phase_ps[i];
+    return r * 10.0 * period + phase / 1000.0 * period;
+  endfunction
+
+  initial begin
+    wait (loaded);
+    for (int r = 0; ; r++) begin
+      #(ring_edge(r) - $realtime);
+      clk_ring = 1'b1;
+      ring_cycle = r;
+      #(2.0 * period);
+      ring_step(r);
+      #(3.0 * period);
+      clk_ring = 1'b0;
+    end
+  end
+
+  // ring port: compare the byte registered at edge r, then drive the byte for cycle r
+
+  task automatic ring_step(int r);
+    if (r < MAX_RING) begin
+      if (ring_loose[r] == 2) begin
+      end else if (ring_loose[r] == 1) begin
+        if (ring_out !== ring_expect[r] && ring_out !== 9'h000)
+          fail($sformatf("ring_out in ring cycle %0d is %03x, expected %03x or 0", r, ring_out, ring_expect[r]));
+      end else if (ring_out !== ring_expect[r]) begin
+        fail($sformatf("ring_out in ring cycle %0d is %03x, expected %03x", r, ring_out, ring_expect[r]));
+      end
+      ring_in = ring_drive[r];
+    end
+  endtask
+
+  // resets
+
+  function automatic real reset_time(int index);
+    return reset_cycle[index] * period + 0.1 * period + reset_half[index] * 0.5 * period;
+  endfunction
+
+  function automatic int ring_after(real when);
+    int r;
+    r = int'(when / (10.0 * period)) - 2;
+    if (r < 0) r = 0;
+    while (ring_edge(r) <= when) r++;
+    return r;
+  endfunction
+
+  initial begin
+    wait (loaded);
+    for (int i = 0; i < reset_count; i++) begin
+      if (reset_time(i) > $realtime)
+        #(reset_time(i) - $realtime);
+      case (reset_which[i])
+        0: rst_syn_n = reset_level[i][0];
+        1: rst_seq_n = reset_level[i][0];
+        default: rst_ring_n = reset_level[i][0];
+      endcase
+    end
+  end
+
+  // the ring clears its output for a reset and the sixteen cycles after it
+  task automatic plan_ring_reset(int index, int release_index);
+    int first;
+    int last;
+    first = ring_after(reset_time(index));
+    last = ring_after(reset_time(release_index)) + 16;
+    for (int r = first; r < last && r < MAX_RING; r++) begin
+      if (reset_cycle[index] == 0 && r < first + 8)
+        ring_loose[r] = 2;
+      else if (r < first + 4)
+        ring_loose[r] = 1;
+      else begin
+        ring_loose[r] = 0;
+        ring_expect[r] = 9'h000;
+      end
+    end
+  endtask
+
+  // idle code expected on a channel in a cycle: returns 0 unknown, 1 one code, 2 either of two
+  function automatic int idle_expect(int channel, int when, output int code_old, output int code_new);
+    int state;
+    state = 0;
+    code_old = -1;
+    code_new = -1;
+    for (int i = 0; i < idle_count; i++) begin
+      if (idle_channel[i] != channel || idle_from[i] > when)
+        continue;
+      if (when < idle_to[i]) begin
+        code_old = code_new;
+        code_new = idle_code[i];
+        state = 2;
+      end else begin
+        code_old = idle_code[i];
+        code_new = idle_code[i];
+        state = 1;
+      end
+    end
+    if (state == 2 && (code_old < 0 || code_new < 0))
+      state = 0;
+    if (state == 1 && code_new < 0)
+      state = 0;
+    return state;
+  endfunction
+
+  // placing an accepted command
+
+  function automatic bit window_open(int start_cycle, int when);
+    return start_cycle >= 0 && when >= start_cycle && when < start_cycle + RESET_WINDOW;
+  endfunction
+
+  task automatic place_command(int index, int accept);
+    int channel;
+    int delay;
+    int start;
+    report_t entry;
+    int position;
+    channel = int'(cmd_word[index][2:0]);
+    delay = int'(cmd_word[index][6:5]);
+    start = accept + LATENCY + delay;
+    if (cmd_kind[index] != 2)
+      return;
+    for (int k = 0; k < cmd_length[index]; k++) begin
+      if (start + k < MAX_CYCLES) begin
+        if (!(syn_in_reset && accept < syn_assert + RESET_WINDOW))
+          expect_kind[channel][start + k] = 1;
+        else if (start + k < syn_assert + RESET_WINDOW)
+          expect_kind[channel][start + k] = 2;
+        expect_code[channel][start + k] = samples[cmd_first_sample[index] + k];
+      end
+    end
+    accepted_at[channel] = accept;
+    if (latency_report)
+      $display("command %0d channel %0d delay %0d accepted at cycle %0d, first sample expected at %0d",
+               index, channel, delay, accept, start);
+    entry.word0 = cmd_vz0[index];
+    entry.word1 = cmd_vz1[index];
+    entry.last = start + cmd_length[index] - 1;
+    entry.channel = channel;
+    entry.accept = accept;
+    entry.offered = 1'b0;
+    entry.first_taken = 1'b0;
+    position = reports.size();
+    while (position > 0 && !reports[position - 1].first_taken && !reports[position - 1].offered &&
+           (reports[position - 1].last > entry.last ||
+            (reports[position - 1].last == entry.last && reports[position - 1].channel > channel)))
+      position--;
+    reports.insert(position, entry);
+  endtask
+
+  // what a reset does to the expectations once its domain is surely in reset
+
+  task automatic apply_syn_reset(int when);
+    report_t kept [$];
+    for (int c = 0; c < N; c++)
+      for (int s = when; s < MAX_CYCLES; s++)
+        expect_kind[c][s] = 0;
+    if (reports.size() > 0 && (reports[0].offered || reports[0].first_taken))
+      kept.push_back(reports[0]);
+    for (int i = 0; i < reports.size(); i++)
+      if (reports[i].accept >= when)
+        kept.push_back(reports[i]);
+    reports = kept;
+  endtask
+
+  task automatic apply_seq_reset(int when);
+    report_t kept [$];
+    for (int i = 0; i < reports.size(); i++)
+      if (reports[i].accept >= when)
+        kept.push_back(reports[i]);
+    reports = kept;
+  endtask
+
+  task automatic mark_syn_window(int when);
+    for (int c = 0; c < N; c++)
+      for (int s = when; s < when + RESET_WINDOW && s < MAX_CYCLES; s++)
+        if (expect_kind[c][s] == 1)
+          expect_kind[c][s] = 2;
+  endtask
+
+  // flux check for the samples launched by edge k
+
+  task automatic check_flux(int k);
+    int state;
+    int code_old;
+    int code_new;
+    bit in_hard;
+    bit in_settle;
+    bit in_soft;
+    for (int c = 0; c < N; c++) begin
+      logic valid;
+      logic [15:0] code;
+      valid = flux_valid[c];
+      code = flux_code[16*c +: 16];
+      in_soft = window_open(syn_assert, k);
+      in_hard = syn_in_reset && !in_soft;
+      in_settle = !syn_in_reset && syn_release >= 0 && k >= syn_release && k < syn_release + IDLE_SETTLE;
+      state = idle_expect(c, k, code_old, code_new);
+      if (in_hard) begin
+        if (valid !== 1'b0 || code !== 16'h0000)
+          fail($sformatf("channel %0d in clk_syn reset: flux_valid %b flux_code %04x", c, valid, code));
+      end else if (expect_kind[c][k] == 1) begin
+        if (valid !== 1'b1 || code !== expect_code[c][k])
+          fail($sformatf("channel %0d sample: flux_valid %b flux_code %04x, expected 1 %04x", c, valid,
+                         code, expect_code[c][k]));
+      end else if (expect_kind[c][k] == 2) begin
+        if (valid === 1'b1 && code !== expect_code[c][k])
+          fail($sformatf("channel %0d sample cut by reset: flux_code %04x, expected %04x", c, code,
+                         expect_code[c][k]));
+        if (valid !== 1'b1 && code !== 16'h0000 && state != 0 && code !== code_old[15:0] && code !== code_new[15:0])
+          fail($sformatf("channel %0d cut sample: flux_valid 0 flux_code %04x", c, code));
+      end else begin
+        if (valid !== 1'b0)
+          fail($sformatf("channel %0d: flux_valid high with no pulse, flux_code %04x", c, code));
+        else if (in_settle) begin
+        end else if (state == 1 && code !== code_new[15:0] && !(in_soft && code === 16'h0000))
+          fail($sformatf("channel %0d idle code %04x, expected %04x", c, code, code_new));
+        else if (state == 2 && code !== code_new[15:0] && code !== code_old[15:0] && !(in_soft && code === 16'h0000))
+          fail($sformatf("channel %0d idle code %04x, expected %04x or %04x", c, code, code_old, code_new));
+      end
+    end
+  endtask
+
+  // main loop over clk_syn cycles
+
+  int next_command = 0;
+  int last_accept = -1000;
+  int offered_index = -1;
+  int reset_index = 0;
+  int vz_index = 0;
+  int vz_hold_mode = 1;
+  bit vz_was_offered = 1'b0;
+  logic [27:0] vz_last_data;
+  int full_samples = 0;
+  logic [N-1:0] valid_before = '0;
+  int accepted_at [N];
+
+  task automatic pre_edge(int k);
+    // command handshake on the clk_seq edge k
+    if (k % 2 == 0 && k >= RESET_WINDOW) begin
+      if (cmd_valid && cmd_ready) begin
+        int index;
+        index = offered_index;
+        if (!cmd_floating[index] && k != cmd_offer[index])
+          fail($sformatf("command %0d accepted at %0d, expected at %0d", index, k, cmd_offer[index]));
+        if ((syn_in_reset && !window_open(syn_assert, k)) || (seq_in_reset && !window_open(seq_assert, k)))
+          fail($sformatf("command %0d accepted while the block is in reset", index));
+        if (cmd_kind[index] == 2 && reports.size() >= 3 * N && !window_open(syn_assert, k) &&
+            !window_open(seq_assert, k))
+          fail($sformatf("pulse command %0d accepted with all %0d report entries reserved", index, 3 * N));
+        place_command(index, k);
+        last_accept = k;
+        offered_index = -1;
+        next_command = index + 1;
+      end else if (cmd_valid && !cmd_floating[offered_index] && k >= cmd_offer[offered_index]) begin
+        fail($sformatf("command %0d not accepted at cycle %0d (cmd_ready low)", offered_index, k));
+        offered_index = -1;
+        next_command++;
+      end
+      if (has_windows && k >= full_start - LATENCY && k < full_end - LATENCY && cmd_ready !== 1'b1)
+        fail("cmd_ready low in the full-load window");
+      if (cmd_ready !== 1'b0 && ((syn_in_reset && !window_open(syn_assert, k)) ||
+                                 (seq_in_reset && !window_open(seq_assert, k))))
+        fail("cmd_ready high while the block is in reset");
+
+      // virtual-Z port
+      if (vz_valid === 1'b1) begin
+        if (vz_was_offered && vz_data !== vz_last_data)
+          fail($sformatf("vz_data changed from %07x to %07x while offered", vz_last_data, vz_data));
+        if (seq_in_reset && !window_open(seq_assert, k))
+          fail("vz_valid high in clk_seq reset");
+        if (reports.size() > 0 &&
+            vz_data === (reports[0].first_taken ? reports[0].word1 : reports[0].word0))
+          reports[0].offered = 1'b1;
+        if (vz_ready) begin
+          if (reports.size() == 0)
+            fail($sformatf("unexpected vz word %07x", vz_data));
+          else if (!reports[0].first_taken) begin
+            if (vz_data !== reports[0].word0)
+              fail($sformatf("vz word %07x, expected %07x (channel %0d, last sample %0d)", vz_data,
+                             reports[0].word0, reports[0].channel, reports[0].last));
+            reports[0].first_taken = 1'b1;
+          end else begin
+            if (vz_data !== reports[0].word1)
+              fail($sformatf("vz word %07x, expected second word %07x (channel %0d)", vz_data,
+                             reports[0].word1, reports[0].channel));
+            void'(reports.pop_front());
+          end
+          vz_was_offered = 1'b0;
+          if (vz_hold_mode == 2)
+            vz_hold_mode = 0;
+        end else begin
+          vz_was_offered = 1'b1;
+          vz_last_data = vz_data;
+        end
+      end else begin
+        if (vz_was_offered && !seq_in_reset && !window_open(seq_assert, k))
+          fail("vz_valid withdrawn before its word was taken");
+        vz_was_offered = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic post_edge(int k);
+    int index;
+    int eligible;
+    if (k >= RESET_WINDOW)
+      check_flux(k);
+    for (int c = 0; c < N; c++) begin
+      if (latency_report && flux_valid[c] === 1'b1 && valid_before[c] === 1'b0)
+        $display("channel %0d: first flux_valid %0d edges after the accepting edge %0d", c,
+                 k - accepted_at[c], accepted_at[c]);
+      valid_before[c] = flux_valid[c];
+      if (flux_valid[c] === 1'b1 && has_windows && k >= full_start && k < full_end)
+        full_samples++;
+    end
+
+    // resets reach the checkers
+    while (reset_index < reset_count && reset_cycle[reset_index] <= k) begin
+      int which;
+      which = reset_which[reset_index];
+      if (which == 0) begin
+        if (reset_level[reset_index] == 0) begin
+          syn_in_reset = 1'b1;
+          syn_assert = reset_cycle[reset_index];
+          mark_syn_window(syn_assert);
+        end else begin
+          syn_in_reset = 1'b0;
+          syn_release = reset_cycle[reset_index];
+        end
+      end else if (which == 1) begin
+        if (reset_level[reset_index] == 0) begin
+          seq_in_reset = 1'b1;
+          seq_assert = reset_cycle[reset_index];
+        end else begin
+          seq_in_reset = 1'b0;
+          seq_release = reset_cycle[reset_index];
+        end
+      end
+      reset_index++;
+    end
+    if (syn_assert >= 0 && k == syn_assert + RESET_WINDOW)
+      apply_syn_reset(k);
+    if (seq_assert >= 0 && k == seq_assert + RESET_WINDOW)
+      apply_seq_reset(k);
+
+    // vz_ready pattern
+    while (vz_index < vz_count && vz_cycle[vz_index] <= k) begin
+      vz_hold_mode = vz_mode[vz_index];
+      vz_index++;
+    end
+    vz_ready = vz_hold_mode != 0;
+
+    // next command offer, driven ahead of the clk_seq edge k + 2
+    if (k % 2 == 0) begin
+      if (offered_index < 0 && next_command < command_count) begin
+        index = next_command;
+        eligible = cmd_offer[index];
+        if (cmd_floating[index] && last_accept + cmd_gap[index] > eligible)
+          eligible = last_accept + cmd_gap[index];
+        if (eligible <= k + 2) begin
+          offered_index = index;
+          cmd_data = cmd_word[index];
+        end
+      end
+      cmd_valid = offered_index >= 0;
+    end
+  endtask
+
+  // ring schedule
+
+  task automatic plan_ring();
+    for (int r = 0; r < MAX_RING; r++) begin
+      ring_expect[r] = 9'h000;
+      ring_drive[r] = 9'h000;
+      ring_loose[r] = 0;
+    end
+    for (int p = 0; p < packet_count; p++)
+      for (int b = 0; b < packet_length[p]; b++) begin
+        if (packet_ring[p] + b + 16 < MAX_RING) begin
+          ring_drive[packet_ring[p] + b] = packet_in[p][b];
+          ring_expect[packet_ring[p] + b + 16] = packet_out[p][b];
+        end
+      end
+    for (int i = 0; i < reset_count; i++)
+      if (reset_which[i] == 2 && reset_level[i] == 0)
+        for (int j = i + 1; j < reset_count; j++)
+          if (reset_which[j] == 2 && reset_level[j] == 1) begin
+            plan_ring_reset(i, j);
+            break;
+          end
+  endtask
+
+  initial begin
+    real rate;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+    end
+    load_vectors();
+    if ($value$plusargs("ring_phase_ps=%d", base_phase_ps)) begin
+    end
+    for (int c = 0; c < N; c++)
+      for (int s = 0; s < MAX_CYCLES; s++)
+        expect_kind[c][s] = 0;
+    plan_ring();
+    $display("test %s: %0d commands, %0d packets, %0d cycles", test_name, command_count, packet_count, end_cycle);
+    loaded = 1'b1;
+
+    for (int k = 1; k <= end_cycle; k++) begin
+      #(k * period - 0.25 * period - $realtime);
+      cycle = k;
+      pre_edge(k);
+      #(0.5 * period);
+      post_edge(k);
+    end
+
+    if (next_command < command_count)
+      fail($sformatf("%0d of %0d commands were never accepted", command_count - next_command, command_count));
+    if (reports.size() > 0)
+      fail($sformatf("%0d reports never arrived, first from channel %0d with last sample %0d (%07x %07x)",
+                     reports.size(), reports[0].channel, reports[0].last, reports[0].word0, reports[0].word1));
+    if (has_windows) begin
+      rate = full_samples / ((full_end - full_start) * period);
+      $display("FIGURE sample_rate_gsps %0.3f", rate);
+      $display("FIGURE full_start_ns %0.1f", full_start * period);
+      $display("FIGURE full_end_ns %0.1f", full_end * period);
+      $display("FIGURE idle_start_ns %0.1f", idle_start * period);
+      $display("FIGURE idle_end_ns %0.1f", idle_end * period);
+      if (rate < 3.999)
+        fail($sformatf("sample rate %0.3f GS/s in the full-load window, expected 4.0", rate));
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #((end_cycle + 5000) * period);
+    $display("BENCH FAIL: watchdog at %0t", $realtime);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
