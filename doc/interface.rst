@@ -145,8 +145,9 @@ Pulse
    - base + 2h + f - 1 - k, for k >= h + f
 
 Frame step
-   At its start cycle a frame step adds ``phase`` x 2^16 once to the channel's phase accumulator. It does not end or
-   change a running pulse and gives no report.
+   At its start cycle a frame step adds ``phase`` x 2^16 once to the channel's phase accumulator. It does not end a
+   running pulse and gives no report. Like every command start it loads the channel's active settings, so a pulse that
+   runs across a frame step uses the shadow settings from the frame step's start on.
 
 Command to a busy channel
    A pulse whose channel is still playing an earlier pulse is not held back. It starts at its own s0, and the earlier
@@ -217,13 +218,14 @@ Inverse curve
 
    - ``w = min(max(B + t, 0), 65535)``
    - segment ``g = w[15:9]`` (one of 128), offset ``x = w[8:0]``
-   - the coefficient word of segment g holds ``a`` (bits [15:0]), ``b`` (bits [39:16]) and ``c`` (bits [63:40]),
-     each signed
+   - the coefficient word of segment g holds ``a`` (bits [15:0], signed), ``b`` (bits [39:16], signed) and ``c``
+     (bits [63:40], unsigned)
    - ``y1 = ((a x x) >> 9) + b``
    - ``y = ((y1 x x) >> 9) + c``
    - ``code = min(max((y + 128) >> 8, 0), 65535)``
 
-   So c is the code at the segment's start with 8 fraction bits, and a and b give the quadratic across the segment.
+   So c is the code at the segment's start with 8 fraction bits, and reaches the whole code range, while a and b give
+   the quadratic across the segment.
    The code of an idle sample is the idle code f^-1(B).
 
 Output

@@ -121,7 +121,7 @@ def coef_entry(a, b, c):
 
 
 def coef_fields(word):
-    return signed(word, 16), signed(word >> 16, 24), signed(word >> 40, 24)
+    return signed(word, 16), signed(word >> 16, 24), (word >> 40) & 0xFFFFFF
 
 
 def envelope_address(k, base, half, flat):

@@ -63,10 +63,12 @@ def test_horner():
 
 
 def test_curve_saturates():
-    low = pm.coef_entry(0, 0, -(1 << 23))
-    high = pm.coef_entry(32767, (1 << 23) - 1, (1 << 23) - 1)
-    assert pm.inverse_curve(0, lambda g: low) == 0
+    low = pm.coef_entry(0, -(1 << 23), 0)
+    high = pm.coef_entry(32767, (1 << 23) - 1, (1 << 24) - 1)
+    assert pm.inverse_curve(511, lambda g: low) == 0
     assert pm.inverse_curve(511, lambda g: high) == 65535
+    # c is unsigned, so a segment can start anywhere in the code range
+    assert pm.inverse_curve(0, lambda g: pm.coef_entry(0, 0, 0xFFFF00)) == 65535
     assert pm.flux_code(100, -500, lambda g: pm.coef_entry(0, 0, g << 8)) == 0
     assert pm.flux_code(65500, 500, lambda g: pm.coef_entry(0, 0, g << 8)) == 127
 

@@ -83,7 +83,7 @@ module inverse_curve (
   );
 
   // (y + 128) >> 8 with y = ((y1 x x) >> 9) + c, in C19; the rounding constant joins the tree
-  assign constant_addend = {{2{constant_term[17][23]}}, constant_term[17], 9'd0};
+  assign constant_addend = {2'b00, constant_term[17], 9'd0};
 
   pipelined_multiplier #(
     .MULTIPLICAND_WIDTH (25),

@@ -36,8 +36,8 @@ def envelope_word(index, seed=0):
 
 
 def curve(w):
-    """A monotonic inverse flux curve with codes kept below 32768 at segment starts."""
-    return 3000 + 0.42 * w + 1800 * math.sin(2 * math.pi * w / 65536)
+    """A monotonic inverse flux curve across most of the code range."""
+    return 3000 + 0.85 * w + 1800 * math.sin(2 * math.pi * w / 65536)
 
 
 def coef_word(segment):
@@ -58,11 +58,10 @@ def random_coef_word(rng):
     a = rng.randrange(-32768, 32768)
     draw = rng.random()
     if draw < 0.7:
-        return pm.coef_entry(a, rng.randrange(-(1 << 21), 1 << 21), rng.randrange(0, 1 << 23))
+        return pm.coef_entry(a, rng.randrange(-(1 << 21), 1 << 21), rng.randrange(0, 1 << 24))
     if draw < 0.85:
-        return pm.coef_entry(a, rng.randrange(-(1 << 23), 0), rng.randrange(-(1 << 23), 0))
-    top = 1 << 23
-    return pm.coef_entry(rng.randrange(30000, 32768), rng.randrange(top - 1024, top), rng.randrange(top - 1024, top))
+        return pm.coef_entry(a, rng.randrange(-(1 << 23), 0), rng.randrange(0, 1 << 10))
+    return pm.coef_entry(rng.randrange(30000, 32768), rng.randrange((1 << 23) - 1024, 1 << 23), rng.randrange((1 << 24) - 1024, 1 << 24))
 
 
 class Contents:
@@ -890,8 +889,8 @@ def random_contents(seed):
         return table[segment]
 
     # both ends of the curve saturate
-    table[0] = pm.coef_entry(-32768, -(1 << 23), -(1 << 23))
-    table[127] = pm.coef_entry(32767, (1 << 23) - 1, (1 << 23) - 1)
+    table[0] = pm.coef_entry(-32768, -(1 << 23), 0)
+    table[127] = pm.coef_entry(32767, (1 << 23) - 1, (1 << 24) - 1)
     return Contents(envelope_seed=seed, coef=word)
 
 
