@@ -704,7 +704,7 @@ def reset_phases(sc):
 
 
 def review_cases(sc):
-    """Start-cycle rules, per-pulse phase, a frame step inside a long pulse, h = 0 and 1,024."""
+    """Start-cycle rules, per-pulse phase, a frame step inside a long pulse, h = 0 and 1,024 with and without delay."""
     settings = plain_settings()
     settings[0]["ftw"] = 0x00031234
     settings[1]["ftw"] = 0x00012000
@@ -736,6 +736,10 @@ def review_cases(sc):
     # half length 0 and 1,024
     sc.command(t, Command(channel=3, opcode=0, base=0, half=0, flat=20, amplitude=1000))
     sc.command(t + 4, pulse(3, half=1024, flat=0, base=0, amplitude=1200, phase=0x1000))
+    t += 2200
+
+    # the longest half through the start delay
+    sc.command(t, pulse(0, half=1024, flat=0, base=0, amplitude=1200, phase=0x2000, delay=2))
     t += 2200
     ring = sc.ring_after(t)
     sc.ring_sequence(ring, [(pm.RING_READ, 0x0001, 0)])
