@@ -295,7 +295,8 @@ A packet has 13 bytes:
      - status: bit 0 performed, bit 1 busy, bit 2 address error
 
 A block performs a read or a write when it takes the packet, and a broadcast write in every block whatever the hop
-count. It decides the access once byte 11 has arrived, and the access is finished before byte 4 leaves the block, so
+count. It decides the access at the edge that registers byte 12, and the access is finished before byte 4 leaves the
+block, so
 every access is decided inside the packet's own forwarding window and nothing is held beyond it. For a read or a write
 the block replaces the status byte with its outcome. A performed read also replaces bytes 4 to 11 with the value read.
 A broadcast write ORs its outcome into the status byte. A packet cut short by a new first byte is forwarded as it is and
@@ -428,14 +429,16 @@ power-up all three are asserted together.
        stays performed; the rest of the block runs on
 
 During a reset of ``clk_syn`` ``flux_code`` is 0 and ``flux_valid`` is 0. Tables keep their contents through every
-reset. After the reset the idle code of bias 0 appears within 64 cycles.
+reset. After the reset ``flux_code`` stays 0 until it changes to the idle code of bias 0, within 64 cycles, and no
+sample that was in flight at the reset ever reaches the port.
 
 First access after each reset
    - ``clk_seq`` or ``clk_syn``: ``cmd_ready`` rises once both domains are out of reset; a command offered in the first
      cycle in which ``cmd_ready`` is high is accepted and starts at its s0.
    - ``clk_ring``: a packet whose first byte arrives in the first ``clk_ring`` cycle after ``rst_ring_n`` is released is
      forwarded and performed normally.
-   - A ring access decided while the ``clk_syn`` domain is in reset is refused busy. One decided within eight
+   - A ring access is decided at the ``clk_ring`` edge that registers the packet's byte 12. If ``rst_syn_n`` has been
+     low for four ``clk_ring`` cycles or more at that edge, the access is refused busy. One decided within eight
      ``clk_ring`` cycles after ``rst_syn_n`` is released may still be refused busy, and any later one is performed.
 
 Throughput
