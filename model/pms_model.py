@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 
 NUM_CHANNELS = 4
 COMMAND_LATENCY = 22
+RING_PERIOD = 10
 ENVELOPE_SAMPLES = 1024
 FIFO_ENTRIES = 3 * NUM_CHANNELS
 MIN_PULSE = 4 * NUM_CHANNELS
@@ -251,6 +252,7 @@ class Block:
         self.loads = [[] for _ in range(channels)]
         self.steps = [[] for _ in range(channels)]
         self.syn_resets = []
+        self.syn_reset_times = []
         self.last_start = [None] * channels
         self.last_pulse_start = [None] * channels
         self.playing = [None] * channels
@@ -332,14 +334,21 @@ class Block:
 
     # resets
 
-    def reset_syn(self, assert_cycle, release_cycle):
-        """rst_syn_n alone: channels and settings are cleared; the start-cycle history stays."""
+    def reset_syn(self, assert_cycle, release_cycle, assert_time=None, release_time=None):
+        """rst_syn_n alone: channels and settings are cleared; the start-cycle history stays.
+
+        The times (ns) are those of the port edges, where they differ from the cycles.
+        """
         self.syn_resets.append((assert_cycle, release_cycle))
+        self.syn_reset_times.append((assert_cycle if assert_time is None else assert_time,
+                                     release_cycle if release_time is None else release_time))
         for channel in range(self.channels):
             self.idle_changes[channel].append((release_cycle, release_cycle))
             for name in SETTINGS:
                 self.set_shadow(channel, name, 0, assert_cycle)
-            self.loads[channel].append((assert_cycle, None))
+            # Samples that still leave in the first cycles of a reset were computed before it, so
+            # the oscillator and the active settings are cleared only once the reset surely holds.
+            self.loads[channel].append((assert_cycle + 24, None))
             self.playing[channel] = None
 
     def reset_seq(self, assert_cycle, release_cycle):
@@ -349,6 +358,10 @@ class Block:
         for channel in range(self.channels):
             self.last_start[channel] = None
             self.last_pulse_start[channel] = None
+
+    def refused_in_reset(self, decision):
+        """A decision after rst_syn_n has been low for four clk_ring cycles, and before its release, is busy."""
+        return any(low + 4 * RING_PERIOD <= decision < high for low, high in self.syn_reset_times)
 
     def in_syn_reset(self, lo, hi, after_cycles=80, margin=24):
         """Whether ring decisions in [lo, hi] fall in a clk_syn reset (True, False or Ambiguous).
@@ -365,8 +378,9 @@ class Block:
 
     # ring
 
-    def ring_packet(self, data, lo, hi):
-        """Outcome of one packet; lo and hi bound the cycle at which the block decides it.
+    def ring_packet(self, data, lo, hi, decision=None):
+        """Outcome of one packet; lo and hi bound the cycle at which the block decides it, and
+        decision, where given, is the time (ns) of the clk_ring edge that registers byte 12.
 
         Returns the forwarded bytes (9-bit symbols) for a full 13-byte packet.
         """
@@ -380,7 +394,7 @@ class Block:
         out[0] = 0x100 | ((hop - 1) & 0xFF)
         if opcode == RING_NOP or (opcode in (RING_READ, RING_WRITE) and hop != 0):
             return out
-        status, read_value = self.access(opcode, address, value, lo, hi)
+        status, read_value = self.access(opcode, address, value, lo, hi, decision)
         if opcode == RING_BROADCAST:
             out[12] = data[12] | status
             return out
@@ -389,7 +403,7 @@ class Block:
             out[4:12] = [(read_value >> (8 * (7 - i))) & 0xFF for i in range(8)]
         return out
 
-    def access(self, opcode, address, value, lo, hi):
+    def access(self, opcode, address, value, lo, hi, decision=None):
         write = opcode in (RING_WRITE, RING_BROADCAST)
         space = address >> 12
         channel = (address >> 8) & 0xF
@@ -421,6 +435,8 @@ class Block:
                 return STATUS_ADDRESS_ERROR, 0
         targets = list(range(self.channels)) if every else [channel]
 
+        if decision is not None and self.refused_in_reset(decision):
+            return STATUS_BUSY, 0
         if self.in_syn_reset(lo, hi):
             return STATUS_BUSY, 0
         cycle = hi

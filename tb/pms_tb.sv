@@ -141,6 +141,11 @@ module pms_tb;
   bit syn_in_reset = 1'b0;
   bit seq_in_reset = 1'b0;
 
+  // after a clk_syn release flux_code holds 0 until its first change, which is to this code (-1 unknown)
+  bit settle_zero [N];
+  bit settle_shown [N];
+  int settle_target [N];
+
   int cycle = 0;
   int ring_cycle = -1;
 
@@ -430,9 +435,44 @@ module pms_tb;
 
   task automatic mark_syn_window(int when);
     for (int c = 0; c < N; c++)
-      for (int s = when; s < when + RESET_WINDOW && s < MAX_CYCLES; s++)
+      for (int s = when; s <= when + RESET_WINDOW && s < MAX_CYCLES; s++)
         if (expect_kind[c][s] == 1)
           expect_kind[c][s] = 2;
+  endtask
+
+  task automatic start_settle(int release_cycle);
+    for (int c = 0; c < N; c++) begin
+      settle_zero[c] = 1'b1;
+      settle_shown[c] = 1'b0;
+      settle_target[c] = -1;
+      for (int i = 0; i < idle_count; i++)
+        if (idle_channel[i] == c && idle_from[i] == release_cycle && idle_to[i] == release_cycle + IDLE_SETTLE)
+          settle_target[c] = idle_code[i];
+    end
+  endtask
+
+  // A reset shorter than the stagger reaches the port only after its release, and until then pulse
+  // samples go on as before. From the first cycle without one, no sample that was in flight may show.
+  task automatic check_settle(int c, int k, logic valid, logic [15:0] code, int state, int code_new);
+    if (!settle_shown[c] && valid === 1'b1 && expect_kind[c][k] == 2) begin
+      if (code !== expect_code[c][k])
+        fail($sformatf("channel %0d sample cut by reset: flux_code %04x, expected %04x", c, code, expect_code[c][k]));
+      return;
+    end
+    settle_shown[c] = 1'b1;
+    if (valid !== 1'b0)
+      fail($sformatf("channel %0d: flux_valid high after the clk_syn reset with no new pulse, flux_code %04x",
+                     c, code));
+    else if (settle_zero[c]) begin
+      if (code !== 16'h0000) begin
+        settle_zero[c] = 1'b0;
+        if (settle_target[c] >= 0 && code !== settle_target[c][15:0])
+          fail($sformatf("channel %0d: first flux_code after the clk_syn reset %04x, expected the idle code %04x",
+                         c, code, settle_target[c]));
+      end
+    end else if (settle_target[c] >= 0 && code !== settle_target[c][15:0] && !(state != 0 && code === code_new[15:0]))
+      fail($sformatf("channel %0d: flux_code %04x after the clk_syn reset, expected the idle code %04x", c, code,
+                     settle_target[c]));
   endtask
 
   // flux check for the samples launched by edge k
@@ -457,9 +497,12 @@ module pms_tb;
         if (valid !== 1'b0 || code !== 16'h0000)
           fail($sformatf("channel %0d in clk_syn reset: flux_valid %b flux_code %04x", c, valid, code));
       end else if (expect_kind[c][k] == 1) begin
+        settle_zero[c] = 1'b0;
         if (valid !== 1'b1 || code !== expect_code[c][k])
           fail($sformatf("channel %0d sample: flux_valid %b flux_code %04x, expected 1 %04x", c, valid,
                          code, expect_code[c][k]));
+      end else if (in_settle) begin
+        check_settle(c, k, valid, code, state, code_new);
       end else if (expect_kind[c][k] == 2) begin
         if (valid === 1'b1 && code !== expect_code[c][k])
           fail($sformatf("channel %0d sample cut by reset: flux_code %04x, expected %04x", c, code,
@@ -469,8 +512,7 @@ module pms_tb;
       end else begin
         if (valid !== 1'b0)
           fail($sformatf("channel %0d: flux_valid high with no pulse, flux_code %04x", c, code));
-        else if (in_settle) begin
-        end else if (state == 1 && code !== code_new[15:0] && !(in_soft && code === 16'h0000))
+        else if (state == 1 && code !== code_new[15:0] && !(in_soft && code === 16'h0000))
           fail($sformatf("channel %0d idle code %04x, expected %04x", c, code, code_new));
         else if (state == 2 && code !== code_new[15:0] && code !== code_old[15:0] && !(in_soft && code === 16'h0000))
           fail($sformatf("channel %0d idle code %04x, expected %04x or %04x", c, code, code_old, code_new));
@@ -584,6 +626,7 @@ module pms_tb;
         end else begin
           syn_in_reset = 1'b0;
           syn_release = reset_cycle[reset_index];
+          start_settle(syn_release);
         end
       end else if (which == 1) begin
         if (reset_level[reset_index] == 0) begin

@@ -148,7 +148,7 @@ class Scenario:
         lo = math.floor(self.ring_edge(ring_cycle + 12))
         hi = math.ceil(self.ring_edge(ring_cycle + 20))
         entry = {"ring": ring_cycle, "data": list(data[:count]), "count": count, "lo": lo, "hi": hi,
-                 "out": None}
+                 "decision": self.ring_edge(ring_cycle + 13), "out": None}
         self.packets.append(entry)
         self.items.append((hi + self.block.busy_margin + 1, 2, len(self.items), "packet", entry))
         return entry
@@ -232,11 +232,13 @@ class Scenario:
                 entry["out"] = forward
                 return
             raise pm.Ambiguous("packet against a clk_ring reset")
-        entry["out"] = self.block.ring_packet(data, entry["lo"], entry["hi"])
+        entry["out"] = self.block.ring_packet(data, entry["lo"], entry["hi"], entry["decision"])
 
     def process_reset(self, entry):
         if entry["which"] == SYN:
-            self.block.reset_syn(entry["assert"], entry["release"])
+            offset = 0.1 + 0.5 * entry["half"]
+            self.block.reset_syn(entry["assert"], entry["release"], entry["assert"] + offset,
+                                 entry["release"] + offset)
         elif entry["which"] == SEQ:
             self.block.reset_seq(entry["assert"], entry["release"])
 
@@ -700,6 +702,33 @@ def reset_phases(sc):
         elif which == RING:
             sc.ring_sequence(sc.ring_after(release), [(pm.RING_READ, 0x0000, 0)])
         t = release + 700
+
+    # short clk_syn reset with every channel playing and its samples in the pipeline
+    ring = sc.ring_after(t)
+    for channel in range(4):
+        ring = sc.ring_sequence(ring, [(pm.RING_WRITE, settings_address(channel, "bias"), 0x8000 + 300 * channel)])
+    t = int(sc.ring_edge(ring + 20)) + 400
+    t += t & 1
+    for channel in range(4):
+        sc.command(t + 2 * channel, pulse(channel, half=10, flat=100, base=channel, amplitude=1500,
+                                          phase=0x0800 + 0x4000 * channel))
+    sc.reset(SYN, t + 60, t + 66)
+    t += 400
+    for channel in range(4):
+        sc.command(t + 2 * channel, pulse(channel, half=4, flat=8, base=channel, amplitude=1500, phase=0x0800))
+    t += 300
+
+    # BIAS writes whose byte 12 is registered late in a clk_syn reset, each read back afterwards
+    for index, (offset, half) in enumerate(((0, 1), (0, 0), (1, 0), (2, 1), (3, 0), (6, 1), (9, 0), (12, 1),
+                                            (18, 0), (35, 0))):
+        channel = index % 4
+        ring = sc.ring_after(t + 200)
+        decision = sc.ring_edge(ring + 13)
+        release = int(math.floor(decision - 0.1 - 0.5 * half)) + offset + 1
+        sc.reset(SYN, release - 150, release, half=half)
+        sc.ring_sequence(ring, [(pm.RING_WRITE, settings_address(channel, "bias"), 0x9000 + 0x100 * index)])
+        sc.ring_sequence(sc.ring_after(release + 150), [(pm.RING_READ, settings_address(channel, "bias"), 0)])
+        t = release + 400
     return t
 
 
