@@ -22,67 +22,67 @@ the plan, and the test or run in this repository that covers it. Bench runs are 
      - high
      - An entry is a 56-bit pair, the FIFO has 3N entries, the minimum pulse is 4N samples, and a reservation lasts
        until the second word leaves.
-     - TBD
+     - bench ``test=workload`` (4.000 GS/s, ``cmd_ready`` never low) and ``test=vz_stall``
    * - DR-02
      - Commands are accepted only on even cycles and start at a fixed +22, so a 25-sample pulse cannot be followed
        without a gap, and two channels that need the same command edge collide.
      - high
      - Start delay d from 0 to 2, first sample at 22 + d.
-     - TBD
+     - bench ``test=chains``
    * - DR-03
      - A table write to a pulsing channel waits for a free SRAM cycle that never comes, and every later ring access
        is refused.
      - high
      - Every ring access is decided inside its packet's forwarding window; a table access to a pulsing channel is
        refused busy at once; registers are always accessible.
-     - TBD
+     - bench ``test=busy_tables``
    * - DR-04
      - With every gate closed, the ring bridge's clk_syn synchroniser never clocks, so tables can never be loaded.
      - high
      - The clk_syn half of the bridge is ungated and wakes the shared region.
-     - TBD
+     - bench ``test=workload`` (ring write and read with every gate closed); every run loads its tables as the first action after reset
    * - DR-05
      - A ring write of the tuning word lands on cycle T or T + 1 depending on the ring clock's phase, so the
        oscillator phase after a retune is random against the sequencer.
      - medium
      - Settings go to shadow registers that take effect at the channel's next command start.
-     - TBD
+     - bench ``test=phase_offsets``
    * - DR-06
      - Capture at C1 contradicted the rule that clk_syn reads clk_seq registers only on aligned edges.
      - medium
      - clk_syn loads a clk_seq value on the unaligned edge after its launch, and clk_seq reads clk_syn registers loaded
        on unaligned edges.
-     - TBD; sign-off timing of both crossing directions at 1 ns with no exception
+     - bench ``test=latency_malformed``; sign-off timing of both crossing directions at 1 ns with no exception (not run yet)
    * - DR-07
      - Malformed pulse commands reserved a report entry and were dropped at dispatch, so eight of them blocked
        ``cmd_ready`` for good.
      - high
      - Well-formedness is checked in ``cmd_intake`` before any reservation.
-     - TBD
+     - bench ``test=latency_malformed``
    * - DR-08
      - A reset of one domain alone split crossing state: repeated or phantom reports, leaked credits, and a ring write
        from a half-loaded packet.
      - high
      - A clk_syn or clk_seq reset clears both halves of the FIFO and the credits; the bridge copies on the first
        request and drops an access whose request falls before its acknowledge; the ring side waits for acknowledge low.
-     - TBD
+     - bench ``test=resets_full``
    * - DR-09
      - ``cmd_ready`` dropped only after the logic behind it had begun its reset, so handshakes completed into reset
        and commands vanished with leaked credits.
      - high
      - Staggered resets: the ready drops first, the logic resets one ``clk_seq`` edge later, release in reverse.
-     - TBD
+     - bench ``test=reset_phases``
    * - DR-10
      - A gate-level simulation that starts a wake register at 0 keeps its gate closed through reset, so that region's
        registers never see their synchronous reset.
      - high
      - Every regional gate is forced open while clk_syn is in reset.
-     - sign-off gate-level simulation from random starts and all ones; the four-state simulation (not run yet)
+     - ``make four-state`` (no control output unknown after any reset; its self-test fails a design whose gates never open); sign-off gate-level simulation from random starts (not run yet)
    * - DR-11
      - 340 x 68 um at 52% leaves almost nothing for logic once 12,800 scan flops are counted.
      - high
      - The outline is sized from the cell area after the scan swap, about 365 x 73 um, set from the first synthesis.
-     - floorplan check on the placed database (utilisation after the scan swap)
+     - floorplan check on the placed database: 49.9% after the scan swap (runs, trial placement)
    * - DR-12
      - All SRAM signal pins are on the macro's west side, so they cannot face south, and side by side they face the
        next macro.
@@ -99,30 +99,30 @@ the plan, and the test or run in this repository that covers it. Bench runs are 
        replaces the first, which never ends or reports, so its credit leaks for good.
      - high
      - A command whose start cycle equals that of the channel's last accepted command is malformed.
-     - TBD
+     - bench ``test=review_cases``
    * - SR-2
      - Cutting running pulses to 2 samples lets one channel end reports 2 cycles apart, faster than the report path
        takes them, so a held report is overwritten and its credit leaks.
      - high
      - A pulse that starts less than 4N cycles after the channel's previous pulse start is malformed, so a cut pulse
        still has 4N samples.
-     - TBD
+     - bench ``test=review_cases``
    * - SR-3
      - The pulse phase could be read as an offset for one pulse or as a step into the accumulator, and a frame step
        during a pulse would end it under the busy-channel rule.
      - medium
      - A pulse's phase applies to that pulse only; a frame step adds its step to the accumulator once and does not end
        a running pulse.
-     - TBD
+     - bench ``test=review_cases``
    * - SR-4
      - A reset of clk_syn alone withdrew a virtual-Z word that was being offered, splitting a pair, towards a sequencer
        that is not in reset.
      - high
      - The pair being offered stays in a clk_seq register that only ``rst_seq_n`` clears; a clk_syn reset drops only the
        entries behind it.
-     - TBD
+     - bench ``test=review_cases``
    * - SR-5
      - Half length 0 was accepted with no defined waveform, and 1,024 could not be encoded.
      - medium
      - The half length is 11 bits wide (the former reserved bit), 1 to 1,024; 0 is malformed.
-     - TBD
+     - bench ``test=review_cases``
