@@ -14,7 +14,7 @@ help:
 
 test: ci
 
-ci: model-test bench place-ci early check-placed
+ci: model-test bench four-state ci-flow early check-placed
 
 # reference model
 model-test:
@@ -38,7 +38,7 @@ four-state:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
-early:
+early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 signoff:
