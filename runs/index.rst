@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run of the flow that decided something, newest last. Slack is at SS with 5% OCV and the specification's
+uncertainty; before the clock tree the clocks are ideal. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_syn (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 001
+     - 6c086f1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,441
+     - `001-first-synthesis.rst`
+   * - 002
+     - 6c086f1
+     - detailed placement
+     - +126.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 10,374
+     - `002-trial-placement.rst`
+   * - 003
+     - dcbd103
+     - global placement
+     - +138.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 10,375
+     - `002-trial-placement.rst`
