@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/pms.toml
 
-.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state
+.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
@@ -29,6 +29,11 @@ lint:
 	  tb/models/fakeram7_128x64.sv $(KIT_VERILOG)/fakeram7_256x34.v $(KIT_VERILOG)/fakeram_256x64.v \
 	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# a pattern through every scan chain of the routed netlist
+scan-shift:
+	scripts/scan_shift.sh
+	scripts/scan_shift.sh --self-test
+
 # no control output unknown after any reset, in a four-state simulator
 four-state:
 	scripts/four_state.sh
@@ -45,3 +50,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pms
 
 -include flow/flow.mk
+-include flow/views.mk
