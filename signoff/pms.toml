@@ -48,3 +48,25 @@ reason = "each reset port is asynchronous and goes only to its own two-flop sync
 mode = "func"
 corner = "SS"
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.syn_reset", "u_ring_bridge.acknowledge", "u_ring_bridge.request"]
+reason = "the clk_syn reset request and the bridge's request and acknowledge are single levels through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.hold_opcode", "u_ring_bridge.hold_address", "u_ring_bridge.hold_data"]
+to = ["u_ring_bridge.copy_opcode", "u_ring_bridge.copy_address", "u_ring_bridge.copy_data"]
+reason = "the ring side holds the access from its request until it sees the acknowledge; clk_syn copies it once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.answer_data", "u_ring_bridge.answer_status"]
+to = ["u_ring_node.line"]
+reason = "clk_syn holds the answer while it acknowledges; the ring node loads it only after the synchronised acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["vz_data[2]"]
+reason = "the channel field is three bits wide for up to five channels, and with four its top bit is always 0"
