@@ -52,9 +52,11 @@ Units
      - 200
 
 The wrappers ``sram_sine``, ``sram_envelope``, ``sram_coef``, ``clock_gate``, ``sync`` and ``reset_sync`` hold every
-macro, clock gate and synchroniser. At N = 4 the estimate is about 51,000 cells before scan, clock tree and hold
-buffers. The channel count was left open between 3 and 5 until the first synthesis, and the figures in ``runs/``
-record the choice.
+macro, clock gate and synchroniser. At N = 4 the estimate was about 51,000 cells before scan, clock tree and hold
+buffers. The first synthesis gave 80,976 cells (run 001): about 13,800 per channel, mostly the two Stark
+multiply-accumulates and the prefix adders, and 7,800 for the control units. The channel count was left open between
+3 and 5 until then. Three channels would come nearest 50,000 cells but give only 3 GS/s against the specification's
+4.0, so N stays at 4.
 
 Channel pipeline
 ----------------
@@ -104,7 +106,10 @@ clk_syn (1.0 GHz) and clk_seq (500 MHz) come from one PLL with aligned rising ed
 path between them has 1 ns. clk_syn tracks which of its edges are aligned from a clk_seq toggle register. It loads a
 value from a clk_seq register on the unaligned edge after the edge that launched it, and a clk_syn register that clk_seq
 reads is loaded on an unaligned edge, so it is stable through the aligned edge that reads it. No timing exception is
-used between the two.
+used between the two. One path departs from that rule: when the report FIFO is empty, the virtual-Z port loads the
+oldest report straight from its channel's report registers, which can change on an aligned edge. That saves a
+``clk_seq`` cycle, without which trains with start delay 2 drop ``cmd_ready`` every other cycle, and the path is timed
+at 1 ns like every other crossing between the two clocks.
 
 clk_ring (100 MHz) is asynchronous. Ring accesses cross to clk_syn through one four-phase request and acknowledge
 handshake with two-flop synchronisers. Opcode, address and data are held without reset until acknowledged, and the read
@@ -169,17 +174,23 @@ core).
      - figure
    * - macro area, 4 x (8.93 x 42.0 + 16.72 x 42.0 + 16.72 x 21.6) um2
      - 5,754 um2
-   * - standard-cell area after the scan swap (estimate, replaced by the first synthesis)
-     - 8,100 um2
-   * - core area at 52%
-     - 26,640 um2
-   * - core height sqrt(26,640 / 5), rounded to 270 rows of 0.27 um
-     - 72.9 um
+   * - standard-cell area from the first synthesis
+     - 10,441 um2
+   * - scan swap, 8,542 flops at 0.0729 um2 more each
+     - 623 um2
+   * - tie cells and taps
+     - 170 um2
+   * - core area at 52%, 16,990 / 0.52
+     - 32,673 um2
+   * - core height from (5H - 2.16)(H - 2.16) = 32,673 with 1.08 um margins, rounded to 296 rows of 0.27 um
+     - 79.92 um (die 82.08 um)
    * - core width
-     - 365 um
+     - 408.19 um (die 410.40 um)
 
-The regions run west to east: channel 0, channel 1, shared, channel 2, channel 3. The shared region is about 12% of the
-width (44 um) and sits under the clock and command pins, leaving about 80 um for each channel. A channel's three SRAMs
+The plan had assumed 8,100 um2 of cells and an outline of about 365 x 73 um; the first synthesis set the figures above.
+The regions run west to east: channel 0, channel 1, shared, channel 2, channel 3. The shared region is 12% of the
+width (48.98 um) and sits under the clock and command pins, leaving 89.80 um for each channel. A channel's memories
+take 53.2 um of it, with two pin channels of 5.4 um. A channel's three SRAMs
 stand against the north edge of its region. All their signal pins are on one short side (west at R0, on horizontal M4),
 so the macros stay R0 or MY and are paired so that two pin edges face across one vertical routing channel of at least
 5 um that opens into the logic band. The channel's datapath fills the band under its SRAMs, about 31 um high, and the
