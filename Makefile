@@ -10,6 +10,11 @@ help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
 	@echo "make bench      signoff's lock, design and bench checks on the RTL"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
+	@echo "make cts        clock trunk, regional trees and timing repair"
+	@echo "make route      global and detailed routing"
+	@echo "make gds        fill, final database and GDS"
+	@echo "make views      hand-off views from the routed database"
+	@echo "make clock-report  insertion, skew, gate enables and gated share per region"
 	@echo "make signoff    every stage to GDS, then the whole sign-off and the project's own checks"
 
 test: ci
@@ -41,7 +46,7 @@ four-state:
 
 # sign-off checks on the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early

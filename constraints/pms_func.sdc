@@ -68,6 +68,26 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in[*]}]
 set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 
+# Scan ports
+# scan_en holds every flop on its functional input here, but the scan input
+# and output pins stay timed, so each chain's ports get half of its own
+# clock's period outside. Chains 13 to 0 run on clk_syn, 14 on clk_seq and
+# 15 on clk_ring.
+set syn_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set syn_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$syn_outside -max 500 $syn_scan_inputs
+set_input_delay {*}$syn_outside -min 0 $syn_scan_inputs
+set_output_delay {*}$syn_outside -max 500 $syn_scan_outputs
+set_output_delay {*}$syn_outside -min 0 $syn_scan_outputs
+set_input_delay {*}$seq_outside -max 1000 [get_ports {scan_in[14]}]
+set_input_delay {*}$seq_outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$seq_outside -max 1000 [get_ports {scan_out[14]}]
+set_output_delay {*}$seq_outside -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+
 # Resets
 set_input_delay 0 -clock clk_syn [get_ports rst_syn_n]
 set_input_delay 0 -clock clk_seq [get_ports rst_seq_n]

@@ -35,29 +35,36 @@ set fakeram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.90 $fakeram_cells
 set_timing_derate -late -cell_delay 1.10 $fakeram_cells
 
-# clk_syn: flux samples, resets and scan ports
+# clk_syn: flux samples, reset, scan enable and chains 13 to 0
 set syn_outside [at_mean_arrival clk_syn]
-set syn_inputs [get_ports {rst_syn_n scan_en scan_in[*]}]
-set syn_outputs [get_ports {flux_code[*] flux_valid[*] scan_out[*]}]
+set syn_inputs [get_ports {rst_syn_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set syn_outputs [get_ports {flux_code[*] flux_valid[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$syn_outside -max 4000 $syn_inputs
 set_input_delay {*}$syn_outside -min 0 $syn_inputs
 set_output_delay {*}$syn_outside -max 4000 $syn_outputs
 set_output_delay {*}$syn_outside -min 0 $syn_outputs
 
-# clk_seq: commands and virtual-Z reports
+# clk_seq: commands, virtual-Z reports and chain 14
 set seq_outside [at_mean_arrival clk_seq]
-set seq_inputs [get_ports {rst_seq_n cmd_valid cmd_data[*] vz_ready}]
-set seq_outputs [get_ports {cmd_ready vz_valid vz_data[*]}]
+set seq_inputs [get_ports {rst_seq_n cmd_valid cmd_data[*] vz_ready scan_in[14]}]
+set seq_outputs [get_ports {cmd_ready vz_valid vz_data[*] scan_out[14]}]
 set_input_delay {*}$seq_outside -max 4000 $seq_inputs
 set_input_delay {*}$seq_outside -min 0 $seq_inputs
 set_output_delay {*}$seq_outside -max 4000 $seq_outputs
 set_output_delay {*}$seq_outside -min 0 $seq_outputs
 
-# clk_ring: register ring
+# clk_ring: register ring and chain 15
 set ring_outside [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {rst_ring_n ring_in[*]}]
-set ring_outputs [get_ports {ring_out[*]}]
+set ring_inputs [get_ports {rst_ring_n ring_in[*] scan_in[15]}]
+set ring_outputs [get_ports {ring_out[*] scan_out[15]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Crossings from clk_ring
+# Every flop takes SI while shifting and no chain crosses from clk_ring to
+# clk_syn, so the functional crossings from the ring capture nothing here.
+# Their hold is left out, because the clk_ring tree is not balanced against
+# clk_syn's. Their setup stays timed at 10 ns.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_syn]

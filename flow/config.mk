@@ -12,7 +12,7 @@ export PLATFORM = asap7
 PMS_VERILOG_FILES ?= $(shell cd $(PMS_ROOT) && $(PMS_FLOW)/rtl_files.py)
 export VERILOG_FILES = $(PMS_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PMS_ROOT)/constraints/pms_func.sdc
+export SDC_FILE = $(PMS_ROOT)/constraints/pms_flow.sdc
 export PMS_SDC_FILE = $(SDC_FILE)
 
 # Memories
@@ -49,3 +49,5 @@ export NUM_CORES = 8
 include $(PMS_FLOW)/floorplan.mk
 include $(PMS_FLOW)/place.mk
 include $(PMS_FLOW)/cts.mk
+include $(PMS_FLOW)/route.mk
+include $(PMS_FLOW)/final.mk

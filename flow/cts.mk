@@ -1,5 +1,12 @@
 # Clock tree stage settings
 
+# The trunk is built by script, and the tree builder adds only the regional
+# trees below it.
+export PRE_CTS_TCL = $(PMS_FLOW)/scripts/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Port budgets follow the built tree, so timing repair runs after the SDC
+# is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PMS_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20

@@ -1,4 +1,4 @@
-# Physical flow through placement (ORFS on asap7)
+# Physical flow to GDS (ORFS on asap7)
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_WORK := $(abspath $(BUILD)/flow)
@@ -17,13 +17,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 # Stage inputs
 # ORFS takes the SDC at synthesis, but synthesis reads only the clock period
-# from the configuration, so the floorplan stage copies in the current SDC.
+# from the configuration, so the floorplan stage points it at the current SDC.
 FLOW_RTL := $(shell flow/rtl_files.py)
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/config.mk flow/rtl_files.py
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.mk flow/scripts/regions.tcl flow/scripts/floorplan.tcl \
-  flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/pms_func.sdc
+  flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_PLACE_INPUTS := flow/place.mk flow/scripts/regions.tcl flow/scripts/pins.tcl \
-  flow/scripts/place.tcl flow/scripts/connect_supply.tcl
+  flow/scripts/place.tcl flow/scripts/connect_supply.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/scan_place.tcl
+FLOW_CTS_INPUTS := flow/cts.mk flow/scripts/regions.tcl flow/scripts/clock_trunk.tcl \
+  flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/post_cts.tcl \
+  constraints/pms_func.sdc constraints/pms_flow.sdc
+FLOW_ROUTE_INPUTS := flow/route.mk
+FLOW_FINAL_INPUTS := flow/final.mk flow/scripts/final_report.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp is rewritten only when its hash moves.
@@ -33,7 +39,7 @@ define flow_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place ci-flow place-ci check-placed flow-summary flow-force
+.PHONY: synth floorplan place cts grt route final gds clock-report pictures ci-flow place-ci check-placed flow-summary flow-force
 flow-force:
 
 $(FLOW_STAMPS)/synth.sha: flow-force
@@ -42,6 +48,12 @@ $(FLOW_STAMPS)/floorplan.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_FLOORPLAN_INPUTS))
 $(FLOW_STAMPS)/place.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_PLACE_INPUTS))
+$(FLOW_STAMPS)/cts.sha: flow-force
+	$(call flow_stamp,$@,$(FLOW_CTS_INPUTS))
+$(FLOW_STAMPS)/route.sha: flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTE_INPUTS))
+$(FLOW_STAMPS)/final.sha: flow-force
+	$(call flow_stamp,$@,$(FLOW_FINAL_INPUTS))
 
 # Stages
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -51,7 +63,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
-	cp constraints/pms_func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	echo "source $(abspath constraints/pms_flow.sdc)" > $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
@@ -60,6 +72,47 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist and GDS under ORFS's names
+final gds: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(ORFS) do-finish do-gds
+
+# Clock report on a stage's database, with its extracted parasitics when
+# there are any
+FLOW_REPORTED ?= 6_final
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/pms/$(FLOW_VARIANT)
+clock-report:
+	@mkdir -p $(FLOW_REPORTS)
+	PMS_ODB=$(FLOW_RESULTS)/$(FLOW_REPORTED).odb FLOW_HOME=$(FLOW_HOME) \
+	$(if $(wildcard $(FLOW_RESULTS)/$(FLOW_REPORTED).spef),PMS_SPEF=$(FLOW_RESULTS)/$(FLOW_REPORTED).spef) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_REPORTS)/clock_$(FLOW_REPORTED).log 2>&1; \
+	  status=$$?; sed -n '/^Clock report/,$$p' $(FLOW_REPORTS)/clock_$(FLOW_REPORTED).log; exit $$status
+
+# Layout pictures of the placed and the final design
+FLOW_PICTURES := $(FLOW_WORK)/pictures
+FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  fakeram7_256x34.lef fakeram_256x64.lef fakeram7_128x64.lef)
+pictures: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_PICTURES)
+	openroad -no_init -no_splash -exit <(echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_PICTURES)/placed.def")
+	klayout -zz -rd layout=$(FLOW_PICTURES)/placed.def -rd picture=$(FLOW_PICTURES)/placed.png \
+	  -rd lefs="$(FLOW_LEFS)" -r scripts/layout_picture.py
+	klayout -zz -rd layout=$(FLOW_RESULTS)/6_final.gds -rd picture=$(FLOW_PICTURES)/routed.png \
+	  -r scripts/layout_picture.py
 
 # CI: global placement, then the constraint, macro and supply checks
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,3 @@
+# After global placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] connect_supply.tcl]
