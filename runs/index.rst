@@ -47,3 +47,23 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - not run
      - 10,375
      - `002-trial-placement.rst`
+   * - 004
+     - 0936f18, before its two script fixes
+     - clock tree, global route
+     - +71.9
+     - 0
+     - +13.8 (FF)
+     - 0
+     - not run
+     - 4.3% over run 003
+     - `004-clock-tree-and-global-route.rst`
+   * - 005
+     - 0936f18, before its two script fixes
+     - detailed route, stopped in its second iteration
+     - not measured
+     - not measured
+     - not measured
+     -
+     - 23,614 after the first iteration
+     -
+     - `005-detailed-route.rst`
