@@ -8,7 +8,8 @@ specification: the views, the pins, the clocks, the reset order and the budgets 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``.
+``make views`` builds the hand-off views from the routed database into ``build/views/``. The routed database does
+not exist yet, so none of these has been built.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ Views
      - ASAP7 layers, fill included
    * - abstract
      - ``pms.lef``
-     - pins on M4 and M5, supply pins on M8, obstructions on M1 to M7
+     - signal pins on M5 on the north and south edges and on M4 on the west and east edges, supply pins on M8
    * - timing
      - ``pms_SS.lib``, ``pms_FF.lib``, ``pms_TT.lib``
      - one session per corner, written from an SDC without driving cells
@@ -63,6 +64,5 @@ does to traffic in flight is in the interface specification, section Resets.
 Power
 -----
 
-The supply pins VDD and VSS are horizontal M8 straps across the full width. The chip's M9 straps reach them through
-its own vias. The block's static drop is held to 2.5% of the supply, with the SRAMs at 3.0 mW per envelope memory and
+The supply pins VDD and VSS are horizontal M8 straps across the full width, which the chip's grid reaches from above. The block's static drop is held to 2.5% of the supply, with the SRAMs at 3.0 mW per envelope memory and
 2.0 mW per other memory. The chip's grid above M8 must leave room for its own share of the drop.

@@ -200,7 +200,7 @@ Pins: the clocks at the middle of the north edge, ``cmd_*`` and ``vz_*`` on the 
 channel's ``flux_*`` on the south edge under its output stage, ``ring_in`` on the west edge, ``ring_out`` on the east
 edge, resets and scan on the west edge.
 
-Power grid: M1 followpins, M5 vertical straps crossing the SRAMs' M4 supply rails, M6 horizontal and M7 vertical
+Power grid: M1 and M2 followpins, M5 vertical straps crossing the SRAMs' M4 supply rails, M6 horizontal and M7 vertical
 straps, and the block's supply pins on M8 horizontal straps. Signal routing uses M2 to M7.
 
 Port budgets

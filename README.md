@@ -5,12 +5,13 @@ controller, built as a hard macro in ASAP7 at 1 GHz. Each channel plays pulse co
 of 16-bit flux DAC codes, one per clk_syn cycle: a phase-coherent oscillator with a quarter-wave sine table and slope
 interpolation, a stored half envelope, and a 128-segment quadratic that inverts the coupler's flux-to-frequency curve.
 Stark-phase accumulators report a virtual-Z correction for both qubits of the pair when a pulse ends, and a register
-ring loads the tables and settings. The block has about 77,000 cells and 12 SRAMs.
+ring loads the tables and settings. The block has about 77,000 cells after placement and 12 SRAMs.
 
-![Placed layout](runs/placed.png)
+![Layout after the clock tree and global route](runs/layout.png)
 
-The block is **not signed off**. It has reached global and detailed placement at 1 GHz; clock tree, routing, GDS and
-the whole sign-off run are still to come, and `signoff/pending` lists every open item.
+The block is **not signed off**. It has reached the clock tree and global route at 1 GHz with no overflow. Detailed
+routing has not converged yet (runs/005), so there is no GDS and the whole sign-off run has not been made.
+`signoff/pending` lists every open item with the figure reached so far.
 
 ## Targets
 
@@ -18,17 +19,23 @@ the whole sign-off run are still to come, and `signoff/pending` lists every open
 |---|---|---|---|
 | sustained sample rate | 4.0 GS/s | 4.000 GS/s | bench `test=workload` |
 | command to DAC latency | 22 + d cycles, at most 24 | exactly 22 + d | bench `test=latency_malformed` |
-| setup slack clk_syn, SS, placed, OCV 5% | 0 | +128.7 ps | runs/002 |
-| setup slack clk_seq, SS, placed | 0 | +282.1 ps | runs/002 |
-| starting utilisation | 52% | 49.9% | runs/002 |
-| outline | 5:1 | 410.4 x 82.08 um | runs/002 |
-| SLVT share of cells | at most 35% | 0% | runs/002 |
-| global-route overflow at placement | 0 | 0 | runs/002 |
-| clock insertion delay (clk_syn, clk_seq) | at most 350 ps | not built yet | |
-| clock skew | at most 80 ps | not built yet | |
-| clk_syn flops behind a gate | at least 85% | not measured yet | |
-| idle power against full load | at most 15% | not measured yet | |
-| static IR drop | at most 2.5% per rail | not measured yet | |
+| setup slack at SS, 5% OCV (clk_syn / clk_seq) | 0 | +71.9 / +238.7 ps after the tree, placement parasitics | runs/004 |
+| hold slack at FF (clk_syn / clk_seq) | 0 | +13.8 / +19.7 ps after the tree | runs/004 |
+| clock insertion delay at SS (clk_syn / clk_seq) | at most 350 ps | **375 / 364 ps**, missed | runs/004 |
+| skew within clk_syn / clk_seq, and between them at crossing flops | at most 80 ps | 54 / 9 ps, and 22 ps | runs/004 |
+| five regional gates, all enables closed | | 5 gates, enable setup slack +487 to +660 ps | runs/004 |
+| clk_syn flops behind a gate | at least 85% | 92.2% | runs/004 |
+| SLVT share of cells | at most 35% | 0% | runs/004 |
+| outline | 5:1, long edges north and south | 410.40 x 82.08 um | runs/002 |
+| starting utilisation | 52% | 49.9% after the scan swap | runs/002 |
+| signal layers | M1 to M7 | global route on M2 to M7, no overflow | runs/004 |
+| idle power against full load | at most 15% | not measured | |
+| static IR drop per rail | at most 2.5% | not measured | |
+| RTL lines and branches covered | 90% | 99.1% and 98.6% | `make bench` |
+| mutants caught (all / control) | 85% / 70% | 90% / 90% | `make bench` |
+
+Figures after the clock tree rest on estimated parasitics, and the SRAM figures on their typical-only views, so both
+are estimates until a routed run is extracted.
 
 ## Layout of the repository
 
@@ -52,11 +59,20 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
 
 ## Use
 
-    make test        # what CI runs: model tests, bench and mutants, flow through global placement, early sign-off
-    make bench       # signoff's lock, design, bench and mutants checks on the RTL
+    make test        # what CI runs: model tests, bench, coverage and mutants, four-state simulation,
+                     # flow through global placement, early sign-off, floorplan check
+    make bench       # signoff's lock, design, bench, coverage and mutants checks on the RTL
     make place       # synthesis, floorplan and placement
+    make cts route gds  # clock tree, routing, final database and GDS
+    make clock-report   # insertion, skew, gate enables and gated share per region
     make four-state  # no control output unknown after any reset (Icarus)
-    make signoff     # every stage, then the whole sign-off
+    make scan-shift  # a pattern through every scan chain (Verilator)
+    make views       # hand-off views from the routed database
+    make signoff     # the whole sign-off on the final database
 
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
-inputs changes.
+inputs changes. CI takes about 35 minutes, most of it synthesis and global placement.
+
+Not yet run: `make views` and `make signoff`, which need the routed database, and the idle-power measurement, which
+has no script yet. The project's own checks that have run are the model tests, the four-state simulation, the scan
+shift simulation (on the placed netlist), the clock report (after the tree) and the floorplan check.
