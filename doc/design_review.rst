@@ -88,12 +88,12 @@ the plan, and the test or run in this repository that covers it. Bench runs are 
        next macro.
      - medium
      - Macros R0 or MY, paired across a vertical routing channel of at least 5 um that opens into the logic band.
-     - floorplan check (orientation, pin side); global-route overflow at the channel mouths
+     - floorplan check (orientation, pin side); global route after the tree with no overflow on any layer (runs 004)
    * - DR-13
      - Clocking the SRAMs 50 ps early uses most of the skew limit and leaves almost no SRAM input hold at FF.
      - medium
      - SRAM clock pins at their region's mean arrival; flops that drive SRAMs are not SLVT; hold buffers budgeted.
-     - latency and skew report with SRAM clock pins; sign-off hold at FF on SRAM pins (not run yet)
+     - clock report after the tree (runs 004): SRAM clock pins within about 10 ps of their region's mean; sign-off hold at FF on SRAM pins (not run yet)
    * - SR-1
      - Two commands of one channel with the same start cycle (d = 2 then d = 0 one ``clk_seq`` cycle later): the second
        replaces the first, which never ends or reports, so its credit leaks for good.
