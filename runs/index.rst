@@ -67,3 +67,13 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 23,614 after the first iteration
      -
      - `005-detailed-route.rst`
+   * - 006
+     - 0936f18, density 0.54
+     - global placement (experiment)
+     - -1.6
+     - -2.2
+     - not run
+     - 0
+     - not run
+     - 10,362
+     - `006-placement-density.rst`
