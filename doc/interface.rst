@@ -168,7 +168,7 @@ Malformed commands
    port, so it is cleared by ``rst_seq_n`` and kept through a reset of ``clk_syn`` alone.
 
 Settings take effect at a command's start. At each start cycle s0 of a well-formed command (pulse or frame step) the
-channel's active settings are loaded from its shadow registers (see `Registers`_). The shadow values used are those that
+channel's active settings are loaded from its shadow registers (see `Address map`_). The shadow values used are those that
 were written before the command was accepted. A ring write that is performed within 200 ns of the accepting edge may or
 may not be seen by that command.
 

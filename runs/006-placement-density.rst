@@ -1,5 +1,5 @@
 006: spreading the placement (experiment at global placement)
-============================================================
+=============================================================
 
 Runs 004 and 005 showed the placer packing the logic into the middle of the core, leaving both ends nearly empty, so
 the channel 0 and 3 gates sat away from their registers and the middle of M2 carried most of the wiring. The cause is
