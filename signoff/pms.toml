@@ -32,6 +32,15 @@ sdc = ["constraints/pms_func.sdc"]
 name = "shift"
 sdc = ["constraints/pms_shift.sdc"]
 
+# The chains do not shift in functional mode, and the specification gives their
+# ports no functional budget. They get half a clk_syn period outside, so that no
+# path from or to them is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
