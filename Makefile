@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/pms.toml
 
-.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift
+.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
@@ -38,6 +38,10 @@ lint:
 scan-shift:
 	scripts/scan_shift.sh
 	scripts/scan_shift.sh --self-test
+
+# standard-cell power of the workload's idle window against its full-load window
+power-windows:
+	scripts/power_windows.sh
 
 # no control output unknown after any reset, in a four-state simulator
 four-state:

@@ -29,7 +29,7 @@ routing has not converged yet (runs/005), so there is no GDS and the whole sign-
 | outline | 5:1, long edges north and south | 410.40 x 82.08 um | runs/002 |
 | starting utilisation | 52% | 49.9% after the scan swap | runs/002 |
 | signal layers | M1 to M7 | global route on M2 to M7, no overflow | runs/004 |
-| idle power against full load | at most 15% | not measured | |
+| idle power against full load | at most 15% | 11.95% (2.72 of 22.75 mW), an estimate on the global-route database | `make power-windows`, runs/004 database |
 | static IR drop per rail | at most 2.5% | not measured | |
 | RTL lines and branches covered | 90% | 99.1% and 98.6% | `make bench` |
 | mutants caught (all / control) | 85% / 70% | 90% / 90% | `make bench` |
@@ -66,6 +66,7 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
     make cts route gds  # clock tree, routing, final database and GDS
     make clock-report   # insertion, skew, gate enables and gated share per region
     make four-state  # no control output unknown after any reset (Icarus)
+    make power-windows  # idle against full-load standard-cell power, from the workload's two windows
     make scan-shift  # a pattern through every scan chain (Verilator)
     make views       # hand-off views from the routed database
     make signoff     # the whole sign-off on the final database
@@ -73,6 +74,7 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
 inputs changes. CI takes about 35 minutes, most of it synthesis and global placement.
 
-Not yet run: `make views` and `make signoff`, which need the routed database, and the idle-power measurement, which
-has no script yet. The project's own checks that have run are the model tests, the four-state simulation, the scan
-shift simulation (on the placed netlist), the clock report (after the tree) and the floorplan check.
+Not yet run: `make views` and `make signoff`, which need the routed database. The project's own checks that have run
+are the model tests, the four-state simulation, the scan shift simulation (on the placed netlist), the clock report
+(after the tree), the idle and full-load power windows (on the global-route database, with placement parasitics) and
+the floorplan check.
