@@ -72,7 +72,7 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
     make signoff     # the whole sign-off on the final database
 
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
-inputs changes. CI takes about 35 minutes, most of it synthesis and global placement.
+inputs changes. CI takes about 30 minutes on this machine, most of it synthesis and global placement.
 
 Not yet run: `make views` and `make signoff`, which need the routed database. The project's own checks that have run
 are the model tests, the four-state simulation, the scan shift simulation (on the placed netlist), the clock report
