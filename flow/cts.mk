@@ -9,5 +9,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PMS_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold margin over the specification's uncertainty. At 20 ps, hold repair
+# found 8,630 endpoints, nearly all of them scan-in pins of the 8,351 scan
+# flops, and inserted 9,732 buffers (runs/004).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

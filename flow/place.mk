@@ -10,3 +10,8 @@ export PRE_GLOBAL_PLACE_TCL = $(PMS_FLOW)/scripts/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PMS_FLOW)/scripts/scan_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PMS_FLOW)/scripts/connect_supply.tcl
 export PLACE_DENSITY = 0.62
+
+# One site of padding each side at legalisation, so that neighbouring cells'
+# pins do not abut: the first detailed route left most of its violations on
+# M2 at pin access in the packed middle of the core (runs/005).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1

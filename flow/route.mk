@@ -4,6 +4,8 @@
 # sets them.
 export MIN_CLK_ROUTING_LAYER = M4
 
+export PRE_GLOBAL_ROUTE_TCL = $(PMS_FLOW)/scripts/global_route.tcl
+
 # Global routing repairs setup and hold once more on its own parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -11,5 +11,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # The pads move the mean arrivals, so the budgets are set once more.
 source $::env(PMS_SDC_FILE)
 estimate_parasitics -placement
+
+# Hold repair may use the kit's delay cells. The platform's don't-use
+# pattern for its smallest cells (*xp*) also bars them, and one delay cell
+# on a scan hop takes the place of two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
