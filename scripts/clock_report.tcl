@@ -49,6 +49,9 @@ if {![info exists ::env(PMS_ODB)] || ![file exists $::env(PMS_ODB)]} { fail "no 
 read_db $::env(PMS_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# Insertion delay and skew are the tree's own, at the corner without the
+# specification's on-chip-variation derate; the timing checks carry that.
+unset_timing_derate
 source $platform/setRC.tcl
 if {[info exists ::env(PMS_SPEF)]} {
     read_spef $::env(PMS_SPEF)
@@ -67,7 +70,7 @@ foreach clock {clk_syn clk_seq clk_ring} {
 source $root/flow/scripts/clock_sinks.tcl
 source $root/flow/scripts/regions.tcl
 
-puts "Clock report at $corner: [file tail $::env(PMS_ODB)], [file tail $sdc_file], $parasitics"
+puts "Clock report at $corner without derates: [file tail $::env(PMS_ODB)], [file tail $sdc_file], $parasitics"
 
 proc line {label stats} {
     lassign $stats low mean high count
@@ -172,8 +175,10 @@ if {!$count} { fail "no timed path between clk_syn and clk_seq" }
 puts [format "%-24s %8.1f  over %d paths, worst %s" "clk_syn to clk_seq" $worst $count $worst_path]
 
 # Gate enables
+# Enable slack is a timing check, so the derates come back for it.
+read_sdc $sdc_file
 puts ""
-puts "Gate enable slack (ps)"
+puts "Gate enable slack (ps), with the derates"
 puts [format "%-24s %8s %8s" "gate" "setup" "hold"]
 foreach region $region_names {
     set pin [sta_pin [$gate($region) findITerm ENA]]
