@@ -4,7 +4,8 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/pms.toml
 
-.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows
+.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
+  block-figures routed-checks
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
@@ -15,7 +16,8 @@ help:
 	@echo "make gds        fill, final database and GDS"
 	@echo "make views      hand-off views from the routed database"
 	@echo "make clock-report  insertion, skew, gate enables and gated share per region"
-	@echo "make signoff    every stage to GDS, then the whole sign-off and the project's own checks"
+	@echo "make signoff    every stage to GDS and the views, then the whole sign-off and the project's own checks"
+	@echo "make routed-checks  scan shift, four-state, clock report, block figures and idle power on the routed block"
 
 test: ci
 
@@ -55,8 +57,34 @@ bench:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pms
+# threshold-voltage shares (SLVT at most 35% of cells) and utilisation of the
+# routed block; the self-test must fail under a limit below any share
+BLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+block-figures:
+	@mkdir -p $(BUILD)/figures
+	@status=0; PMS_ODB=$(BLOCK_ODB) openroad -no_init -no_splash -exit scripts/block_figures.tcl \
+	  > $(BUILD)/figures/block.log 2>&1 || status=1; \
+	sed -n '/^Block figures/,$$p' $(BUILD)/figures/block.log; grep '^FAIL' $(BUILD)/figures/block.log; \
+	if PMS_SLVT_LIMIT_PCT=-1 PMS_ODB=$(BLOCK_ODB) openroad -no_init -no_splash -exit scripts/block_figures.tcl \
+	  > $(BUILD)/figures/self_test.log 2>&1; then echo "FAIL block-figures self-test passed under a limit of -1%"; status=1; \
+	else grep -q '^FAIL SLVT share' $(BUILD)/figures/self_test.log \
+	  || { echo "FAIL block-figures self-test failed for another reason"; tail -3 $(BUILD)/figures/self_test.log; status=1; }; fi; \
+	exit $$status
+
+# the project's own checks on the routed block
+ROUTED_CHECKS := scan-shift four-state clock-report block-figures power-windows
+routed-checks:
+	@status=0; for check in $(ROUTED_CHECKS); do \
+	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
+	done; exit $$status
+
+# every stage to GDS and the views, the whole sign-off in both modes, then
+# the project's own checks; a failing step does not stop the ones after it
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pms || status=1; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/views.mk
