@@ -10,14 +10,13 @@ set views $::env(PMS_VIEWS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set kit_corner [dict get {SS SS FF FF TT TT} $corner]
 
+# The releases that the platform names; the kit also ships a later SIMPLE
+# release at FF, which must not replace the flow's.
 foreach flavour {LVT RVT SLVT} {
-    foreach pattern [list AO_${flavour}_${kit_corner}_nldm_*.lib.gz INVBUF_${flavour}_${kit_corner}_nldm_*.lib.gz \
-                         OA_${flavour}_${kit_corner}_nldm_*.lib.gz SIMPLE_${flavour}_${kit_corner}_nldm_*.lib.gz \
-                         SEQ_${flavour}_${kit_corner}_nldm_*.lib] {
-        foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_$pattern] {
-            read_liberty $file
-        }
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_$release.lib.gz
     }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
 }
 foreach macro {fakeram7_256x34 fakeram_256x64 fakeram7_128x64} {
     read_liberty $lib_dir/$macro.lib
@@ -35,8 +34,11 @@ set ::clock_tree_built 1
 set ::pms_views 1
 source $::env(PMS_SDC)
 
-# the model's arcs count from the clock pins, without the chip's own latency
+# The model's arcs are the block's own delays: no source latency, and none of
+# the specification's derates or uncertainty, which the top applies itself.
 set_clock_latency -source 0 [all_clocks]
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
 write_timing_model -library_name pms_$corner $views/pms_$corner.lib
 
 if {$corner eq "SS"} {
