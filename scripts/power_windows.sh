@@ -246,12 +246,24 @@ for window in "${windows[@]}"; do
   cells_mw[$window]=$(awk -v total="$total" -v macro="$macro" 'BEGIN { printf "%.4f", (total - macro) * 1000 }')
 done
 
-verdict=$(awk -v full="${cells_mw[full]}" -v idle="${cells_mw[idle]}" -v limit=$limit_pct 'BEGIN {
-  if (full <= 0) { print "FAIL 0"; exit }
-  ratio = 100 * idle / full
-  printf "%s %.2f\n", (ratio <= limit ? "PASS" : "FAIL"), ratio
-}')
-echo "estimate: placement parasitics unless routed, SS standard cells, memories excluded"
+judge() {
+  awk -v full="$1" -v idle="$2" -v limit=$limit_pct 'BEGIN {
+    if (full <= 0) { print "FAIL 0"; exit }
+    ratio = 100 * idle / full
+    printf "%s %.2f\n", (ratio <= limit ? "PASS" : "FAIL"), ratio
+  }'
+}
+verdict=$(judge "${cells_mw[full]}" "${cells_mw[idle]}")
+
+# Self-test: the same figures with the windows swapped must fail.
+swapped=$(judge "${cells_mw[idle]}" "${cells_mw[full]}")
+[[ ${swapped%% *} == FAIL ]] || fail "self-test: the swapped windows passed (${swapped#* }%)"
+echo "self-test: the swapped windows fail (${swapped#* }%)"
+if [[ -n $spef ]]; then
+  echo "parasitics: extracted ($(basename "$spef")); SS standard cells, memories excluded"
+else
+  echo "estimate: placement parasitics, SS standard cells, memories excluded"
+fi
 echo "full_mw ${cells_mw[full]}"
 echo "idle_mw ${cells_mw[idle]}"
 echo "ratio_pct ${verdict#* }"
