@@ -85,9 +85,46 @@ logic. Five survive, and each was examined:
      - the shared gate closes late
      - power only
 
-The three power-only mutants are a weakness of the bench as a test of clock gating. The idle-power target, measured
-from the workload's idle window, is what covers them, and it has not been run yet. Coverage, run once by hand, reached
-99.1% of lines and 98.6% of branches. It joins CI at RTL freeze.
+The three power-only mutants are a weakness of the bench as a test of clock gating. The bench may not reach inside
+the design, and no port shows a gate that stays open, so no bench run can catch them. The idle-power check
+(``make power-windows``) measures the gates' effect, but only as a figure against the 15% limit, so a gate that closes
+late or not at all in one region can still pass it. Coverage reaches 99.1% of lines and 98.6% of branches and runs in
+CI with the bench and the mutants.
+
+Checks on the layout
+--------------------
+
+signoff judges the netlist, the layout and the timing. The targets that it does not measure are covered by the
+project's own scripts, which ``make routed-checks`` runs on the routed block and ``make signoff`` runs after the whole
+sign-off. Each fails when it can't run, and each has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - how it fails on a bad input
+   * - a pattern through every scan chain
+     - ``make scan-shift`` (Verilator, routed netlist)
+     - every chain one flop too long
+   * - no control output unknown after reset
+     - ``make four-state`` (Icarus, RTL)
+     - regional gates that never open
+   * - insertion delay, skew, gate enables, gated share, per region at SS and FF
+     - ``make clock-report``
+     - a clock with no tree, or a section that can't be computed
+   * - SLVT share of cells and utilisation
+     - ``make block-figures``
+     - a limit below any share
+   * - idle against full-load standard-cell power
+     - ``make power-windows``
+     - the two windows swapped
+   * - floorplan, pins and scan against the plan
+     - ``make check-placed``, in CI
+     - ``tests/test_check_floorplan.py``
+
+The clock report gives insertion delay and skew without the OCV derate, and the gate enable slack with it. The clock
+report has no limits of its own, so its figures are read against the plan's targets in the run records.
 
 Known gaps
 ----------

@@ -38,6 +38,12 @@ proc fail {message} {
     exit 1
 }
 
+# Targets of the plan; the self-test lowers the insertion limit
+set insertion_limit [expr {[info exists ::env(PMS_INSERTION_LIMIT_PS)] ? $::env(PMS_INSERTION_LIMIT_PS) : 350.0}]
+set skew_limit 80.0
+set gated_limit 85.0
+set misses {}
+
 # Design
 set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_2\[12\]*.lib*]]
 if {![llength $libraries]} { fail "no $corner Liberty files under $platform" }
@@ -137,6 +143,10 @@ foreach clock {clk_seq clk_ring} {
 }
 foreach clock {clk_syn clk_seq clk_ring} {
     puts [line $clock $clock_stats($clock)]
+    set high [lindex $clock_stats($clock) 2]
+    if {$high > $insertion_limit} {
+        lappend misses [format "%s insertion %.1f ps over %.0f ps at %s" $clock $high $insertion_limit $corner]
+    }
 }
 
 # Skew
@@ -148,6 +158,9 @@ puts "Skew (ps)"
 foreach clock {clk_syn clk_seq clk_ring} {
     lassign $clock_stats($clock) low mean high
     puts [format "%-24s %8.1f" "$clock spread" [expr {$high - $low}]]
+    if {$high - $low > $skew_limit} {
+        lappend misses [format "%s skew %.1f ps over %.0f ps at %s" $clock [expr {$high - $low}] $skew_limit $corner]
+    }
 }
 set worst 0.0
 set worst_path ""
@@ -173,6 +186,9 @@ foreach {start end} $pairs {
 }
 if {!$count} { fail "no timed path between clk_syn and clk_seq" }
 puts [format "%-24s %8.1f  over %d paths, worst %s" "clk_syn to clk_seq" $worst $count $worst_path]
+if {$worst > $skew_limit} {
+    lappend misses [format "clk_syn to clk_seq skew %.1f ps over %.0f ps at %s" $worst $skew_limit $corner]
+}
 
 # Gate enables
 # Enable slack is a timing check, so the derates come back for it.
@@ -188,6 +204,7 @@ foreach region $region_names {
         fail "no enable slack at $region's gate"
     }
     puts [format "%-24s %8.1f %8.1f" $region $setup $hold]
+    if {$setup < 0 || $hold < 0} { lappend misses "$region gate enable slack negative at $corner" }
 }
 
 # Gated share
@@ -200,3 +217,10 @@ foreach iterm $all_syn {
 }
 puts ""
 puts [format "clk_syn registers behind a gate: %d of %d (%.1f%%)" $gated_registers $registers [expr {100.0 * $gated_registers / $registers}]]
+set share [expr {100.0 * $gated_registers / $registers}]
+if {$share < $gated_limit} { lappend misses [format "gated share %.1f%% under %.0f%%" $share $gated_limit] }
+
+puts ""
+foreach miss $misses { puts "FAIL $miss" }
+if {[llength $misses]} { exit 1 }
+puts "PASS every figure within the plan's targets at $corner"
