@@ -196,6 +196,12 @@ so the macros stay R0 or MY and are paired so that two pin edges face across one
 5 um that opens into the logic band. The channel's datapath fills the band under its SRAMs, about 31 um high, and the
 column beside them, and flows south to its own flux pins.
 
+The memories' pins are M4 squares at multiples of 48 nm from their origin, so a memory must also sit where its pins
+fall on the M4 tracks. Against the north edge the coefficient memory's pins fell half a track off, and the router could
+reach them only by vias straight up from each pin, which collide at its 144 nm pin pitch (runs/007). The floorplan
+script therefore moves each memory down by rows until its pins are on the tracks, which puts the coefficient memories
+1.08 um below the edge.
+
 Pins: the clocks at the middle of the north edge, ``cmd_*`` and ``vz_*`` on the north edge either side of them, each
 channel's ``flux_*`` on the south edge under its output stage, ``ring_in`` on the west edge, ``ring_out`` on the east
 edge, resets and scan on the west edge.

@@ -9,6 +9,10 @@ import sys
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+# the kit's memories have their pins on M4, the first centred 60 nm above the origin
+M4_TRACK_ORIGIN = 0.012
+M4_TRACK_STEP = 0.048
+M4_PIN_CENTRE = 0.060
 SHARED_SHARE = 0.12
 TARGET_RATIO = 5.0
 TARGET_UTILISATION = 0.52
@@ -181,8 +185,12 @@ def check(args):
             left, right = spans[channel]
             if x < left - 1e-3 or x + macro_width > right + 1e-3:
                 failures.append(f"{name} leaves the region of channel {channel}")
-        if core[3] - (y + macro_height) > ROW_HEIGHT + 1e-3 or y + macro_height > core[3] + 1e-3:
+        # A memory may sit up to eight rows down, the step at which its pins
+        # return to the M4 track grid.
+        if core[3] - (y + macro_height) > 8 * ROW_HEIGHT + 1e-3 or y + macro_height > core[3] + 1e-3:
             failures.append(f"{name} is not against the north edge")
+        if abs(math.remainder(y - M4_TRACK_ORIGIN + M4_PIN_CENTRE, M4_TRACK_STEP)) > 1e-3:
+            failures.append(f"{name} has its pins off the M4 tracks")
         if abs(math.remainder(x - core[0], SITE_WIDTH)) > 1e-3 or abs(math.remainder(y - core[1], ROW_HEIGHT)) > 1e-3:
             failures.append(f"{name} is off the placement grid")
         keep_outs.append((name, x - halo_x, y - halo_y, x + macro_width + halo_x, y + macro_height + halo_y))

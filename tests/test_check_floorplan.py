@@ -7,7 +7,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 
 
-def write_def(path, sine_orient="FN", ring_in_x=0):
+def write_def(path, sine_orient="FN", ring_in_x=0, coef_y=49950):
     # One channel in a 5:1 die: three memories, a few cells and pins
     units = 1000
     die_width, die_height = 364500, 72900
@@ -17,7 +17,7 @@ def write_def(path, sine_orient="FN", ring_in_x=0):
     components = [
         ("u_channel_0/u_sram_sine/u_macro", "fakeram7_256x34", "FIXED", 14364, 29700, sine_orient),
         ("u_channel_0/u_sram_envelope/u_macro", "fakeram_256x64", "FIXED", 28728, 29700, "N"),
-        ("u_channel_0/u_sram_coef/u_macro", "fakeram7_128x64", "FIXED", 50868, 49950, "N"),
+        ("u_channel_0/u_sram_coef/u_macro", "fakeram7_128x64", "FIXED", 50868, coef_y, "N"),
         ("u_channel_0/phase_reg", "DFFHQNx1_ASAP7_75t_L", "PLACED", 20034, 5400, "N"),
     ]
     lines = [f"- {name} {master} + {status} ( {x} {y} ) {orient} ;" for name, master, status, x, y, orient in components]
@@ -67,3 +67,11 @@ def test_upright_macro_and_west_pin_pass_those_items(tmp_path):
     result = run_check(tmp_path)
     assert "is turned" not in result.stdout
     assert "pin ring_in[0]" not in result.stdout
+
+
+def test_memory_pins_between_tracks_fail(tmp_path):
+    # 49.95 um puts the pins half an M4 track off; 41.04 um is on the tracks and the row grid
+    result = run_check(tmp_path, coef_y=49950)
+    assert "u_channel_0/u_sram_coef/u_macro has its pins off the M4 tracks" in result.stdout
+    result = run_check(tmp_path, coef_y=41040)
+    assert "u_sram_coef/u_macro has its pins off" not in result.stdout

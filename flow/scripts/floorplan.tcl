@@ -22,6 +22,9 @@ proc channel_of {name} {
     return -1
 }
 
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+
 set macro_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
@@ -59,6 +62,20 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
         set height [expr {[[$inst getMaster] getHeight] / $microns}]
         set rows [expr {int(($core_top - $core_bottom - $height) / $row_height)}]
         set y [expr {$core_bottom + $rows * $row_height}]
+
+        # Pins on the M4 track grid
+        # The memories' pins are M4 squares at multiples of 48 nm from their
+        # origin. A memory whose pins fall between M4 tracks can be reached
+        # only by vias straight up from each pin, whose M5 ends collide at the
+        # coefficient memory's 144 nm pin pitch, so it moves down by rows
+        # until its pins are on the tracks.
+        set pin [lindex [[[$inst getMaster] findMTerm {rd_out[0]}] getMPins] 0]
+        set box [lindex [$pin getGeometry] 0]
+        set pin_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        while {(round($y * $microns) + $pin_centre - $m4_origin) % $m4_step != 0} {
+            incr rows -1
+            set y [expr {$core_bottom + $rows * $row_height}]
+        }
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
         $inst setPlacementStatus FIRM
