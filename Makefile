@@ -3,6 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/pms.toml
+SIGNOFF_CORES := 8
 
 .PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
   block-figures routed-checks
@@ -52,10 +53,10 @@ four-state:
 
 # sign-off checks on the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # threshold-voltage shares (SLVT at most 35% of cells) and utilisation of the
 # routed block; the self-test must fail under a limit below any share
@@ -82,7 +83,7 @@ routed-checks:
 # the project's own checks; a failing step does not stop the ones after it
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/pms || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pms || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	exit $$status
 

@@ -6,6 +6,8 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pms/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_THREADS := 8
+# Detailed routing runs alone and takes most of the run: it gets 12 threads.
+FLOW_ROUTE_THREADS := 12
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -28,7 +30,8 @@ FLOW_PLACE_INPUTS := flow/place.mk flow/scripts/regions.tcl flow/scripts/pins.tc
 FLOW_CTS_INPUTS := flow/cts.mk flow/scripts/regions.tcl flow/scripts/clock_trunk.tcl \
   flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/post_cts.tcl \
   constraints/pms_func.sdc constraints/pms_flow.sdc
-FLOW_ROUTE_INPUTS := flow/route.mk
+FLOW_ROUTE_INPUTS := flow/route.mk flow/scripts/global_route.tcl
+FLOW_ECO_INPUTS := flow/scripts/eco.tcl
 FLOW_FINAL_INPUTS := flow/final.mk flow/scripts/final_report.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -52,6 +55,8 @@ $(FLOW_STAMPS)/cts.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_CTS_INPUTS))
 $(FLOW_STAMPS)/route.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_ROUTE_INPUTS))
+$(FLOW_STAMPS)/eco.sha: flow-force
+	$(call flow_stamp,$@,$(FLOW_ECO_INPUTS))
 $(FLOW_STAMPS)/final.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_FINAL_INPUTS))
 
@@ -81,9 +86,21 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database (flow/scripts/eco.tcl): the routed wires are
+# extracted and the misses they show repaired and routed again. The flow's
+# own run step pipes its log, so success is read from the log's last line.
 route: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_in.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route_in.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	@tail -n 5 $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/5_4_eco.log | grep -q '^eco: done' \
+	  || { rm -f $@; echo "flow: the ECO did not finish (logs/5_4_eco.log)"; exit 1; }
+	@test -f $(FLOW_RESULTS)/5_route.sdc || { rm -f $@; echo "flow: the ECO wrote no 5_route.sdc"; exit 1; }
 
 # Final database, netlist and GDS under ORFS's names
 final gds: $(FLOW_RESULTS)/6_final.gds
@@ -99,7 +116,15 @@ clock-report:
 	PMS_ODB=$(FLOW_RESULTS)/$(FLOW_REPORTED).odb FLOW_HOME=$(FLOW_HOME) \
 	$(if $(wildcard $(FLOW_RESULTS)/$(FLOW_REPORTED).spef),PMS_SPEF=$(FLOW_RESULTS)/$(FLOW_REPORTED).spef) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_REPORTS)/clock_$(FLOW_REPORTED).log 2>&1; \
-	  status=$$?; sed -n '/^Clock report/,$$p' $(FLOW_REPORTS)/clock_$(FLOW_REPORTED).log; exit $$status
+	  status=$$?; sed -n '/^Clock report/,$$p' $(FLOW_REPORTS)/clock_$(FLOW_REPORTED).log; \
+	if PMS_CORNER=SS PMS_INSERTION_LIMIT_PS=0 PMS_ODB=$(FLOW_RESULTS)/$(FLOW_REPORTED).odb FLOW_HOME=$(FLOW_HOME) \
+	  $(if $(wildcard $(FLOW_RESULTS)/$(FLOW_REPORTED).spef),PMS_SPEF=$(FLOW_RESULTS)/$(FLOW_REPORTED).spef) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_REPORTS)/clock_self_test.log 2>&1; then \
+	  echo "FAIL clock report self-test passed under an insertion limit of 0 ps"; status=1; \
+	elif ! grep -q '^FAIL clk_syn insertion' $(FLOW_REPORTS)/clock_self_test.log; then \
+	  echo "FAIL clock report self-test failed for another reason"; status=1; \
+	else echo "clock report self-test: fails under an insertion limit of 0 ps"; fi; \
+	exit $$status
 
 # Layout pictures of the placed and the final design
 FLOW_PICTURES := $(FLOW_WORK)/pictures
