@@ -8,8 +8,7 @@ specification: the views, the pins, the clocks, the reset order and the budgets 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``. The routed database does
-not exist yet, so none of these has been built.
+``make views`` builds the hand-off views from the routed database into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +24,21 @@ not exist yet, so none of these has been built.
      - signal pins on M5 on the north and south edges and on M4 on the west and east edges, supply pins on M8
    * - timing
      - ``pms_SS.lib``, ``pms_FF.lib``, ``pms_TT.lib``
-     - one session per corner, written from an SDC without driving cells
+     - one session per corner, so that no corner's delays leak into another's view
    * - netlist
      - ``pms.v``
-     - scan stitched, with clock tree and fill removed
+     - scan stitched, with the clock tree, without taps and fill
    * - parasitics
-     - ``pms_SS.spef``, ``pms_FF.spef``
-     - from the routed database
+     - ``pms_SS.spef``, ``pms_FF.spef``, ``pms_TT.spef``
+     - extracted from the routed wires; the kit has one extraction rule set, so the three files are the same
    * - constraints
      - ``pms_func.sdc``, ``pms_shift.sdc``
      - the block's own constraints, by mode
+
+The timing views are written from the functional SDC without its driving cells, derates and uncertainty, and with no
+source latency, so their arcs are the block's own delays from its pins. The chip applies its own drivers and margins.
+The SRAMs have typical views only, so every corner's arcs through the memories rest on their typical timing and are
+estimates.
 
 Placement in the chip
 ---------------------

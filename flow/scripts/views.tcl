@@ -43,5 +43,5 @@ write_timing_model -library_name pms_$corner $views/pms_$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/pms.lef
-    write_verilog $views/pms.v
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/pms.v
 }
