@@ -89,9 +89,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database (flow/scripts/eco.tcl): the routed wires are
-# extracted and the misses they show repaired and routed again. The flow's
-# own run step pipes its log, so success is read from the log's last line.
+# Routed database (flow/scripts/eco.tcl): nets that share an instance's name
+# are renamed, and the routed wires are extracted and timed. The flow's own
+# run step pipes its log, so success is read from the log's last lines.
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(FLOW_RESULTS)/5_route.sdc
