@@ -22,6 +22,11 @@ foreach net [$block getNets] {
     }
 }
 
+# The database is written before extraction, which drops the detailed
+# router's patch shapes.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Timing on the routed wires
 # ASAP7 has one extraction rule set, so both corners read the same file.
 define_process_corner -ext_model_index 0 X
@@ -34,7 +39,4 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "eco: done"
