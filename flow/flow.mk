@@ -126,7 +126,7 @@ clock-report:
 	else echo "clock report self-test: fails under an insertion limit of 0 ps"; fi; \
 	exit $$status
 
-# Layout pictures of the placed and the final design
+# Layout pictures of the placed design and of the final design's routing on M4 to M7
 FLOW_PICTURES := $(FLOW_WORK)/pictures
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -136,8 +136,8 @@ pictures: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.gds
 	openroad -no_init -no_splash -exit <(echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_PICTURES)/placed.def")
 	klayout -zz -rd layout=$(FLOW_PICTURES)/placed.def -rd picture=$(FLOW_PICTURES)/placed.png \
 	  -rd lefs="$(FLOW_LEFS)" -r scripts/layout_picture.py
-	klayout -zz -rd layout=$(FLOW_RESULTS)/6_final.gds -rd picture=$(FLOW_PICTURES)/routed.png \
-	  -r scripts/layout_picture.py
+	klayout -zz -rd layout=$(FLOW_RESULTS)/6_final.def -rd picture=$(FLOW_PICTURES)/routed.png \
+	  -rd lefs="$(FLOW_LEFS)" -rd layers="M4 M5 M6 M7" -r scripts/layout_picture.py
 
 # CI: global placement, then the constraint, macro and supply checks
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb

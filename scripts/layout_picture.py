@@ -1,5 +1,6 @@
 # Layout picture from a DEF or GDS, for klayout -zz:
 #   klayout -zz -rd layout=FILE -rd picture=FILE.png [-rd lefs="A.lef B.lef"] [-rd box="X0 Y0 X1 Y1"] \
+#     [-rd layers="M4 M5 M6"] \
 #     -r scripts/layout_picture.py
 import klayout.db as db
 import klayout.lay as lay
@@ -16,6 +17,16 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(layout, options, True)
 view.max_hier()
+
+# Only the named layers, for example the routing layers of a routed DEF
+if "layers" in globals() and layers:
+    shown = set(layers.split())
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        node.visible = node.source.split("@")[0].split(" ")[0] in shown or node.name in shown
+        view.set_layer_properties(iterator, node)
+        iterator.next()
 
 # A box in microns zooms in, for example on a memory pin channel.
 if "box" in globals() and box:
