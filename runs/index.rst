@@ -77,3 +77,23 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - not run
      - 10,362
      - `006-placement-density.rst`
+   * - 007
+     - 37733b3
+     - detailed route, 40 iterations scheduled, stopped at the 20th
+     - +12.5 at global route
+     - 0
+     - +10.0 (FF) at global route
+     - 0
+     - about 1,550 from the 8th iteration on, all at the coefficient memories' pins
+     - 11,022
+     - `007-hold-and-pin-access.rst`
+   * - 008
+     - 54aae60
+     - GDS, whole sign-off in both modes
+     - met (signoff slack)
+     - 0
+     - -1.1 (FF), one endpoint
+     - 0
+     - 0 after detailed route
+     - 11,010
+     - `008-first-routed-block.rst`
