@@ -109,8 +109,10 @@ results follow.
      - +10.1 / +8.9 / -1.1 ps
    * - slew
      - 3 pins over 0.32 ns at SS, worst 0.329 ns
-   * - routing, antenna
+   * - routing
      - clean, 0 router violations
+   * - antenna
+     - not applicable: the kit has no antenna rules
    * - drc
      - 0 judged markers on 76 of 378 windows; 43,613 markers in the 18 rules that stock blocks also break
    * - lvs

@@ -10,7 +10,7 @@ ring loads the tables and settings. The block has about 77,000 cells after place
 ![Routing on M4 to M7 of the final block (run 008)](runs/layout.png)
 
 The block is **not signed off**. Run 008 routed it with no detailed-route violation and streamed the GDS, and the
-whole sign-off has run in both modes on that database (runs/008). Routing, DRC, LVS, antenna, IR drop, power, the
+whole sign-off has run in both modes on that database (runs/008). Routing, DRC, LVS, IR drop, power, the
 gate-level benches, equivalence and the timing constraints pass. Three misses remain, each with its figure in
 `signoff/pending`: one hold path at FF misses by 1.1 ps, three pins exceed the 0.32 ns slew limit by up to 9 ps, and
 clk_syn's insertion delay at SS is 359.6 ps against 350 ps. RTL is frozen (see below).
@@ -24,7 +24,7 @@ clk_syn's insertion delay at SS is 359.6 ps against 350 ps. RTL is frozen (see b
 | setup slack at SS, 5% OCV, extracted | 0 | +29.5 ps (func), +5,029 ps (shift) | runs/008, commit 54aae60 |
 | hold slack at FF, 5% OCV, extracted | 0 | **-1.1 ps** on one of 17,323 endpoints, missed; +10.1 ps at SS | runs/008 |
 | slew at SS | 0.32 ns | **0.329 ns** on 3 pins, missed | runs/008 |
-| DRC / LVS / antenna | clean | 0 judged markers on 76 of 378 windows / clean / clean | runs/008 |
+| DRC / LVS | clean | 0 judged markers on 76 of 378 windows / clean; no antenna check, the kit has no antenna rules | runs/008 |
 | clock insertion delay at SS (clk_syn / clk_seq) | at most 350 ps | **359.6** / 346.8 ps, clk_syn missed | runs/008, `make clock-report` |
 | skew within clk_syn / clk_seq / clk_ring at SS | at most 80 ps | 76.7 / 8.2 / 26.5 ps | runs/008 |
 | skew between clk_syn and clk_seq at crossing flops | at most 80 ps | 33.7 ps (SS) | runs/008 |
