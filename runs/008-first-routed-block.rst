@@ -129,8 +129,15 @@ results follow.
      - pass (clock skew 75.7 ps, port skew 36.0 ps, clock slew 45.8 ps)
 
 The run's verdict was SIGNOFF FAIL, because the pending list still held rows from before routing for checks that now
-pass. Those rows were removed, so the list now holds only the two open checks and the insertion-delay target. A whole
-run with that list has not been made yet.
+pass. Those rows were removed, so the list now holds only the two open checks and the insertion-delay target. A second
+whole run on the same database with that list (``signoff run signoff/pms.toml -j 8``, 26 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pms (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Its figures agree with ``runs/signoff.csv`` (record, 20 of 20 items).
 
 The project's own checks on the same database all ran:
 

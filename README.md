@@ -10,7 +10,7 @@ ring loads the tables and settings. The block has about 77,000 cells after place
 ![Routing on M4 to M7 of the final block (run 008)](runs/layout.png)
 
 The block is **not signed off**. Run 008 routed it with no detailed-route violation and streamed the GDS, and the
-whole sign-off has run in both modes on that database (runs/008). Routing, DRC, LVS, IR drop, power, the
+whole sign-off has run in both modes on that database, ending SIGNOFF OPEN (runs/008). Routing, DRC, LVS, IR drop, power, the
 gate-level benches, equivalence and the timing constraints pass. Three misses remain, each with its figure in
 `signoff/pending`: one hold path at FF misses by 1.1 ps, three pins exceed the 0.32 ns slew limit by up to 9 ps, and
 clk_syn's insertion delay at SS is 359.6 ps against 350 ps. RTL is frozen (see below).
