@@ -34,6 +34,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(RESULTS_DIR)/5_route.spef
 write_spef $spef
 foreach corner {slow fast} { read_spef -corner $corner $spef }
+# Read again on the extracted wires, as in eco_find.tcl
+source $::env(PMS_SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1

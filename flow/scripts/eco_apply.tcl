@@ -30,14 +30,25 @@ if {[llength $edits]} {
         lassign $edit kind target count
         incr index
         if {$kind eq "hold"} {
-            set pin [get_pins $target]
-            set iterm [sta::sta_to_db_pin $pin]
+            # The loads of one net that go behind the same cells
+            set pin {}
+            set iterms {}
+            foreach name $target {
+                lappend pin [get_pins $name]
+                lappend iterms [sta::sta_to_db_pin [lindex $pin end]]
+            }
+            set iterm [lindex $iterms 0]
             lassign [$iterm getAvgXY] found x y
             set net [[$iterm getNet] getName]
-            # At a memory pin the cells go by the driver instead: placed at
-            # the pin they land in the memory's halo, and the router then
-            # shorts the pin's net to the memory on M1 and M2.
-            if {[[[$iterm getInst] getMaster] isBlock]} {
+            # At a memory pin, or with several loads, the cells go by the
+            # driver instead: placed at a memory pin they land in the
+            # memory's halo, and the router then shorts the pin's net to the
+            # memory on M1 and M2.
+            set by_driver [expr {[llength $iterms] > 1}]
+            foreach load $iterms {
+                if {[[[$load getInst] getMaster] isBlock]} { set by_driver 1 }
+            }
+            if {$by_driver} {
                 foreach other [[$iterm getNet] getITerms] {
                     if {[$other isOutputSignal]} { lassign [$other getAvgXY] found x y }
                 }
