@@ -117,3 +117,24 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 11,015
      - `010-release.rst`
+   * - 011
+     - bc8495c
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (88 min); SIGNOFF FAIL
+     - +31.1 (signoff slack)
+     - 0
+     - -4.6 (FF), after the ECO
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,854
+     - `011-one-invocation.rst`
+   * - 012
+     - 433f9d7
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (92 min); SIGNOFF FAIL on the committed
+       views, clk_syn insertion 352.0 ps
+     - +39.4 (signoff slack)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,852
+     - `012-eco-fix.rst`

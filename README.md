@@ -16,7 +16,11 @@ committed at 4dff38f; the tag `v1.0` marks the commit that records the release (
 **SIGNOFF PASS** and `signoff run signoff/pms.toml --release` ended **SIGNOFF PASS** (30 passed); the project's own
 checks on the routed block all pass (runs/010). The release notes (`doc/release.rst`) list the deliverables and their
 checksums. The block was not built by a single `make` at one commit: the release run needed four invocations in the
-same build folder after three flow faults, each fixed in the next commit (runs/010). RTL is frozen (see below).
+same build folder after three flow faults, each fixed in the next commit (runs/010). Two later builds by one `make
+signoff` from an empty build folder did not close: run 011 (commit bc8495c) missed hold after the ECO, which commit
+433f9d7 fixed, and run 012 (commit 433f9d7) passed every timing check but missed clk_syn insertion by 2.0 ps (352.0
+ps at SS with the derate), because the global route does not repeat between runs and moved the east spine's wire by
+7.5 ps (runs/011, runs/012). The release stays the block of run 010. RTL is frozen (see below).
 
 ## Targets
 
@@ -103,4 +107,6 @@ inputs changes. CI takes about 30 minutes on this machine, most of it synthesis 
 The release run's stages took 7 minutes for synthesis, 12 for floorplan and placement, 10 for the clock tree, 13 for
 global route with the clock balance, 50 for detailed routing on 12 threads, 33 for the ECO, 19 for the final
 database, GDS and views, and 25 for the whole sign-off on 8 cores with the project's checks beside it
-(runs/010).
+(runs/010). One `make signoff` from an empty build folder took 92 minutes in run 012 on the same thread counts,
+25 of them in detailed routing (runs/012). The global route stage does not repeat between runs at the same commit
+and thread count (runs/011), so a rebuilt block and its views differ slightly from the released ones.
