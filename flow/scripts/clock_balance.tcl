@@ -284,7 +284,12 @@ proc pad_step {deficit pad_delay} {
 
 set pad_delay 18.0
 set means {}
-foreach sinks $branch_sinks { lappend means [lindex [arrival_stats $sinks] 1] }
+set maxima {}
+foreach sinks $branch_sinks {
+    lassign [arrival_stats $sinks] low mean high
+    lappend means $mean
+    lappend maxima $high
+}
 set target [tcl::mathfunc::max {*}$means]
 set counts [lrepeat [llength $branch_names] 0]
 for {set round 0} {$round < 5} {incr round} {
@@ -294,7 +299,8 @@ for {set round 0} {$round < 5} {incr round} {
         set name [lindex $branch_names $index]
         set input [lindex $branch_inputs $index]
         set mean [lindex $means $index]
-        puts [format "clock_balance: round %d %-34s mean %6.1f ps, %d pads" $round $name $mean [lindex $counts $index]]
+        puts [format "clock_balance: round %d %-34s mean %6.1f ps, max %6.1f ps, %d pads" $round $name $mean \
+            [lindex $maxima $index] [lindex $counts $index]]
         set step [pad_step [expr {$target - $mean}] $pad_delay]
         if {$step < 0} { set step [expr {max($step, -[lindex $counts $index])}] }
         if {$step > 0} {
@@ -310,7 +316,12 @@ for {set round 0} {$round < 5} {incr round} {
     refresh_parasitics
     set before $means
     set means {}
-    foreach sinks $branch_sinks { lappend means [lindex [arrival_stats $sinks] 1] }
+    set maxima {}
+    foreach sinks $branch_sinks {
+        lassign [arrival_stats $sinks] low mean high
+        lappend means $mean
+        lappend maxima $high
+    }
     set moved 0.0
     set padded 0
     foreach old $before new $means step $steps {
@@ -321,6 +332,11 @@ for {set round 0} {$round < 5} {incr round} {
     }
     set pad_delay [expr {max(8.0, $moved / $padded)}]
     puts [format "clock_balance: a pad adds %.1f ps" $pad_delay]
+}
+# Where the last round left each branch
+for {set index 0} {$index < [llength $branch_names]} {incr index} {
+    puts [format "clock_balance: end %-34s mean %6.1f ps, max %6.1f ps, %d pads" [lindex $branch_names $index] \
+        [lindex $means $index] [lindex $maxima $index] [lindex $counts $index]]
 }
 
 # clk_seq against clk_syn at the crossing registers

@@ -90,6 +90,31 @@ set spine_net [odb::dbNet_create $block clk_syn_spine]
 [$centre findITerm A] connect $port_net
 [$centre findITerm Y] connect $spine_net
 
+# Gate positions: the middle of the span of the gate's registers
+# Placement packs the logic towards the middle of the block, so channel 3's
+# registers reached 150 um west of its region's centre. With the gate at
+# that centre, the tree's latest leaves were the ones hung from that far
+# end, 33 ps behind the nearest (runs/012). The span is read between the 2nd
+# and 98th percentile of the registers' x, so that a few strays do not move
+# the gate.
+array set gate_x {}
+foreach region $region_names {
+    set xs {}
+    foreach iterm [[[$gate($region) findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend xs [lindex [$iterm getAvgXY] 1] }
+    }
+    if {![llength $xs]} { error "clock_trunk: no registers behind the $region gate" }
+    set xs [lsort -integer $xs]
+    set last [expr {[llength $xs] - 1}]
+    set low [lindex $xs [expr {int(0.02 * $last)}]]
+    set high [lindex $xs [expr {int(ceil(0.98 * $last))}]]
+    set gate_x($region) [expr {($low + $high) / 2.0 / $microns}]
+    set span [lindex $region_spans [lsearch $region_names $region]]
+    puts [format "clock_trunk: %s gate at x = %.2f um, registers from %.2f to %.2f um, region centre %.2f um" \
+        $region $gate_x($region) [expr {double($low) / $microns}] [expr {double($high) / $microns}] \
+        [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]]
+}
+
 # Spine taps: one halfway between the two western gates, one in the middle
 # and one halfway between the two eastern gates
 set shared_index [lsearch $region_names shared]
@@ -102,10 +127,7 @@ for {set index 0} {$index < [llength $region_names]} {incr index} {
 array set tap_net {}
 foreach side {west middle east} {
     set centres {}
-    foreach region $tap_regions($side) {
-        set span [lindex $region_spans [lsearch $region_names $region]]
-        lappend centres [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
-    }
+    foreach region $tap_regions($side) { lappend centres $gate_x($region) }
     set x [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
     set tap [odb::dbInst_create $block $spine_master clk_syn_spine_$side]
     place_cell $tap $x [expr {$spine_y + $row_height}]
@@ -115,12 +137,11 @@ foreach side {west middle east} {
     foreach region $tap_regions($side) { set tap_net($region) $net }
 }
 
-# Gates at their region's centre on the spine, each beside a buffer for
-# the region's ungated registers
+# Gates on the spine, each beside a buffer for the region's ungated
+# registers
 array set free_net {}
 foreach region $region_names {
-    set span [lindex $region_spans [lsearch $region_names $region]]
-    set x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+    set x $gate_x($region)
     place_cell $gate($region) $x $spine_y
     move_pin [$gate($region) findITerm CLK] $tap_net($region)
 
