@@ -74,7 +74,10 @@ if {[llength $edits]} {
             if {$driver eq "NULL" || ![llength $loads]} { error "eco: no driver or load on [$db_net getName]" }
             lassign [$driver getAvgXY] found x y
             set name eco_slew_$index
-            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
+            # The buffer must drive harder than the cell it relieves: a BUFx4f
+            # put ahead of a BUFx6f's 65 loads raised their slew from 304 to
+            # 362 ps (runs/013).
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads \
                 -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
                 -buffer_name $name -net_name ${name}_net
             lappend touched [$db_net getName] [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]

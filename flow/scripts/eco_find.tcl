@@ -113,8 +113,8 @@ foreach net [lsort [array names net_pins]] {
 }
 
 # Slew
-# A net whose slew at SS comes within 5% of the limit gets a buffer at its
-# driver for all its loads.
+# A net whose slew at SS comes within 5% of the limit gets a BUFx12f at its
+# driver for all its loads (eco_apply.tcl).
 set slew_limit $::env(PMS_ECO_SLEW_LIMIT)
 set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 with_output_to_variable report { report_check_types -max_slew -violators }
