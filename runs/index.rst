@@ -138,3 +138,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,852
      - `012-eco-fix.rst`
+   * - 013
+     - 5e2c1cd
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (73 min); SIGNOFF FAIL on slew after
+       the ECO, the committed views and the recorded setup slack; clk_syn insertion 320.2 ps
+     - +48.0 (signoff slack)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,840
+     - `013-gates-at-their-registers.rst`

@@ -20,7 +20,9 @@ same build folder after three flow faults, each fixed in the next commit (runs/0
 signoff` from an empty build folder did not close: run 011 (commit bc8495c) missed hold after the ECO, which commit
 433f9d7 fixed, and run 012 (commit 433f9d7) passed every timing check but missed clk_syn insertion by 2.0 ps (352.0
 ps at SS with the derate), because the global route does not repeat between runs and moved the east spine's wire by
-7.5 ps (runs/011, runs/012). The release stays the block of run 010. RTL is frozen (see below).
+7.5 ps (runs/011, runs/012). Run 013 (commit 5e2c1cd) places each regional gate at the middle of its registers,
+which brought clk_syn insertion to 320.2 ps, but its ECO raised the slew on one net to 0.362 ns, which commit e4131f3
+fixed (runs/013). The release stays the block of run 010. RTL is frozen (see below).
 
 ## Targets
 
