@@ -23,9 +23,10 @@ Spine
 -----
 
 The spine is one net, ``clk_syn_spine``, from the centre buffer to three BUFx12f taps one row above it.
-``clk_syn_spine_west`` sits halfway between the centres of channels 0 and 1, ``clk_syn_spine_middle`` beside the centre
-buffer, and ``clk_syn_spine_east`` halfway between the centres of channels 2 and 3. Each tap drives the gates and
-ungated buffers of its own side. Their positions are in the table below.
+In run 010 ``clk_syn_spine_west`` sat halfway between the centres of channels 0 and 1, ``clk_syn_spine_middle`` beside
+the centre buffer, and ``clk_syn_spine_east`` halfway between the centres of channels 2 and 3; the trunk now puts the
+outer taps halfway between the gates of their side (see below). Each tap drives the gates and ungated buffers of its
+own side. Their positions in run 010 are in the table below.
 
 No layer, width or shielding rule is set on the trunk nets, so the router chose them. In run 010 both arms of the spine
 run on M6 at the layer's default width of 32 nm, the west arm 113 um long at y = 30.7 um and the east arm 111 um at y =
@@ -38,7 +39,12 @@ clear about 50 violations where the wide wires met their vias and pins.
 Regional gates and ungated branches
 -----------------------------------
 
-The trunk places each gate (ICGx4) at its region's centre on the spine and an ungated buffer (BUFx4f) 2 um east of it.
+The trunk places each gate (ICGx4) on the spine at the middle of the span of its registers, read between the 2nd and
+98th percentile of their x, and an ungated buffer (BUFx4f) 2 um east of it. The spine taps stand halfway between the
+gates of their side. The block of run 010, which this note describes, was built before that change, with each gate
+at its region's centre and the taps halfway between region centres: the tree builder then planned the trees of
+channels 0 and 3 from a root far from most of their registers, and in run 012 that left clk_syn insertion at 352.0 ps.
+With the gates at their registers, run 013 measured 320.2 ps (runs/013).
 A region without ungated registers loses its buffer again, which in run 010 left buffers in channel 1, the shared
 region and channel 2. Gates and buffers are placed but not fixed, and the clock tree stage moves them towards their
 registers. In run 010 the gate of channel 0 ended 75 um east of its region's centre (x = 46.0 um) and the gate of
