@@ -128,3 +128,26 @@ Sign-off
 - **Record.** The setup slack moved 20.2 ps from the figure recorded in run 010, over the check's 20 ps window; the
   recorded figures are renewed only with a block that signs off.
 - **Rebuilt.** The committed views are run 010's, as in runs 011 and 012.
+
+Second invocation with the slew fix
+-----------------------------------
+
+A second ``make signoff`` in the same build folder at commit e4131f3 redid the ECO, the final database, the views
+and the sign-off (38 minutes); the stages before the ECO kept their results from 5e2c1cd. The ECO listed the same
+eight hold edits and the same slew net, now given a BUFx12f, and the routed block timed at setup +48.0 ps and hold
++3.5 ps. The sign-off ended:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 111 s
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  drc          3 of 3 items passed, 602 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail setup_slack_ns: 0.048038, recorded as 0.027875 (within 0.02)
+   SIGNOFF FAIL pms (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Every project check passed again with its self-test (clk_syn insertion 320.2 ps, skew 51.3 ps, idle share 12.12%).
+What is left open is what a block that signs off settles: its views committed (``make handoff``) and its figures
+recorded (``SIGNOFF_ARGS=--record``). This build took two invocations at two commits, so it is not the one
+``make signoff`` at one commit that closure asks for, and its views were not committed.

@@ -141,7 +141,8 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
    * - 013
      - 5e2c1cd
      - GDS, whole sign-off, one ``make signoff`` from an empty build folder (73 min); SIGNOFF FAIL on slew after
-       the ECO, the committed views and the recorded setup slack; clk_syn insertion 320.2 ps
+       the ECO, the committed views and the recorded setup slack; clk_syn insertion 320.2 ps. A second invocation
+       at e4131f3 redid the ECO: slew met, only the committed views and the record fail
      - +48.0 (signoff slack)
      - 0
      - +3.5 (FF)

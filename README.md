@@ -22,7 +22,8 @@ signoff` from an empty build folder did not close: run 011 (commit bc8495c) miss
 ps at SS with the derate), because the global route does not repeat between runs and moved the east spine's wire by
 7.5 ps (runs/011, runs/012). Run 013 (commit 5e2c1cd) places each regional gate at the middle of its registers,
 which brought clk_syn insertion to 320.2 ps, but its ECO raised the slew on one net to 0.362 ns, which commit e4131f3
-fixed (runs/013). The release stays the block of run 010. RTL is frozen (see below).
+fixed; a second invocation in that build redid the ECO and left only the committed views and the recorded figures
+failing, which a block that signs off renews (runs/013). The release stays the block of run 010. RTL is frozen (see below).
 
 ## Targets
 
