@@ -26,12 +26,13 @@ FLOW_FLOORPLAN_INPUTS := flow/floorplan.mk flow/scripts/regions.tcl flow/scripts
   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_PLACE_INPUTS := flow/place.mk flow/scripts/regions.tcl flow/scripts/pins.tcl \
   flow/scripts/place.tcl flow/scripts/connect_supply.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/scan_place.tcl flow/scripts/place_regions.tcl flow/scripts/release_regions.tcl
+  flow/scripts/scan_place.tcl flow/scripts/place_regions.tcl flow/scripts/release_regions.tcl \
+  flow/scripts/net_order.tcl
 FLOW_CTS_INPUTS := flow/cts.mk flow/scripts/regions.tcl flow/scripts/clock_trunk.tcl \
   flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/post_cts.tcl \
   constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_ROUTE_INPUTS := flow/route.mk flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/clock_sinks.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
+  flow/scripts/net_order.tcl flow/scripts/clock_sinks.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_ECO_INPUTS := flow/route.mk flow/scripts/eco_find.tcl flow/scripts/eco_apply.tcl flow/scripts/eco.tcl
 FLOW_FINAL_INPUTS := flow/final.mk flow/scripts/final_report.tcl
 

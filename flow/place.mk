@@ -15,6 +15,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PMS_FLOW)/scripts/place_regions.tcl
 endif
 export PRE_GLOBAL_PLACE_TCL = $(PMS_FLOW)/scripts/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PMS_FLOW)/scripts/scan_place.tcl
+# Timing repair before detailed placement leaves each net's pins in an order
+# that changes from run to run; they are put in name order first.
+export PRE_DETAIL_PLACE_TCL = $(PMS_FLOW)/scripts/net_order.tcl
 export POST_DETAIL_PLACE_TCL = $(PMS_FLOW)/scripts/connect_supply.tcl
 export PLACE_DENSITY = 0.62
 

@@ -1,5 +1,9 @@
 # Before global routing
 
+# The tree stage's repairs, like those ahead of detailed placement, leave the
+# pins of their nets in an order of their own; name order first.
+source [file join [file dirname [info script]] net_order.tcl]
+
 # M2 carries the pin access of every cell. The platform takes a quarter of
 # each layer's tracks; M2 and M3 give up more here, so that the global route
 # leaves room for the detailed router's pin access jogs (runs/005: most
