@@ -150,3 +150,16 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,840
      - `013-gates-at-their-registers.rst`
+   * - 014
+     - 2d54174
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder, stopped by a signal in the ECO's
+       detailed route and taken on from the ECO's last session by a second invocation at the same commit; SIGNOFF
+       FAIL on the committed views alone. Runs 013 and 014 part after the placement repair, which lists some nets'
+       pins in another order
+     - +40.8 (signoff slack)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,840
+     - `014-net-order.rst`
