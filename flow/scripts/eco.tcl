@@ -41,4 +41,7 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
+
+# Slew after the edits, which the first session did not see
+report_check_types -max_slew -max_capacitance -violators
 puts "eco: done"

@@ -11,6 +11,29 @@ load_design 5_2_eco_in.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
+# A point moved out of every memory's outline and halo, by the margin, to the
+# nearest side inside the core
+proc outside_macros {x y margin} {
+    set core [[ord::get_db_block] getCoreArea]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set left [expr {[$box xMin] - $halo - $margin}]
+        set right [expr {[$box xMax] + $halo + $margin}]
+        set bottom [expr {[$box yMin] - $halo - $margin}]
+        set top [expr {[$box yMax] + $halo + $margin}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves {}
+        if {$left > [$core xMin]} { lappend moves [list [expr {$x - $left}] $left $y] }
+        if {$right < [$core xMax]} { lappend moves [list [expr {$right - $x}] $right $y] }
+        if {$bottom > [$core yMin]} { lappend moves [list [expr {$y - $bottom}] $x $bottom] }
+        if {$top < [$core yMax]} { lappend moves [list [expr {$top - $y}] $x $top] }
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 set edits {}
 set file [open $::env(RESULTS_DIR)/eco_edits.txt]
 while {[gets $file line] >= 0} {
@@ -38,21 +61,20 @@ if {[llength $edits]} {
                 lappend iterms [sta::sta_to_db_pin [lindex $pin end]]
             }
             set iterm [lindex $iterms 0]
-            lassign [$iterm getAvgXY] found x y
             set net [[$iterm getNet] getName]
-            # At a memory pin, or with several loads, the cells go by the
-            # driver instead: placed at a memory pin they land in the
-            # memory's halo, and the router then shorts the pin's net to the
-            # memory on M1 and M2.
-            set by_driver [expr {[llength $iterms] > 1}]
+            # The cells go at the middle of their loads, and out of any
+            # memory's halo by 1 um. Placed in the halo at a memory pin, the
+            # router shorted the pin's net to the memory on M1 and M2; placed
+            # by a driver 95 um away, an HB1xp67 drove the wire to channel
+            # 0's sine memory at 0.43 ns (runs/015).
+            set x 0
+            set y 0
             foreach load $iterms {
-                if {[[[$load getInst] getMaster] isBlock]} { set by_driver 1 }
+                lassign [$load getAvgXY] found load_x load_y
+                set x [expr {$x + double($load_x) / [llength $iterms]}]
+                set y [expr {$y + double($load_y) / [llength $iterms]}]
             }
-            if {$by_driver} {
-                foreach other [[$iterm getNet] getITerms] {
-                    if {[$other isOutputSignal]} { lassign [$other getAvgXY] found x y }
-                }
-            }
+            lassign [outside_macros $x $y $microns] x y
             lappend touched $net
             for {set cell 0} {$cell < $count} {incr cell} {
                 set name eco_hold_${index}_$cell
