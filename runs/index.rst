@@ -163,3 +163,15 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,840
      - `014-net-order.rst`
+   * - 015
+     - beae5d6
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (85 min); SIGNOFF FAIL on slew at an ECO
+       delay cell 95 um of wire from its memory pin, and on the committed views. A second invocation at 0f86929 redid
+       the ECO: only the committed views fail, and they were replaced by this block's (a2cc935)
+     - +42.0 (signoff slack)
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,837
+     - `015-pins-in-name-order.rst`

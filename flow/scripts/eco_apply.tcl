@@ -64,9 +64,9 @@ if {[llength $edits]} {
             set net [[$iterm getNet] getName]
             # The cells go at the middle of their loads, and out of any
             # memory's halo by 1 um. Placed in the halo at a memory pin, the
-            # router shorted the pin's net to the memory on M1 and M2; placed
-            # by a driver 95 um away, an HB1xp67 drove the wire to channel
-            # 0's sine memory at 0.43 ns (runs/015).
+            # router shorted the pin's net to the memory on M1 and M2. Placed
+            # by the driver, one cell ended 95 um of wire from its memory pin
+            # and drove that wire at 0.43 ns (runs/015).
             set x 0
             set y 0
             foreach load $iterms {
