@@ -175,3 +175,15 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,837
      - `015-pins-in-name-order.rst`
+   * - 016
+     - a2cc935
+     - ECO, one ``make signoff`` from an empty build folder (48 min); the same block as run 015 through global
+       routing, other detailed routes, and the ECO's detailed route stopped with DRT-1231 on a pin that it had not
+       touched
+     - not reached
+     -
+     -
+     - 0
+     - 0 after detailed route
+     -
+     - `016-repeat-and-drt-1231.rst`
