@@ -1,5 +1,81 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of the pms hard macro is the block of run 015. It was built from an empty build folder in a fresh
+checkout by ``make signoff`` at commit beae5d6, and a second invocation in the same build redid the ECO, the final
+database, the views and the sign-off at commit 0f86929, after the first ECO had left one pin over the slew limit. That
+build ended with only the committed views failing, and every project check on the routed block passed. Its views
+were committed (a2cc935), and ``signoff run signoff/pms.toml --release`` on the same build then ended SIGNOFF PASS
+(30 passed; not applicable: frozen, antenna, levels, faults). A second run with ``--record`` wrote its figures to
+``runs/signoff.csv``. The tag ``v1.1`` marks the commit that records the release.
+
+Against release 1.0 the design is unchanged: the RTL, the constraints, the outline and the pins are the same, and the
+LEF is identical. The layout differs. Each regional clock gate now stands at the middle of its registers, which
+brought clk_syn insertion from 337.5 to 328.2 ps at SS with the derate. The ECO places its delay cells at their
+loads. The flow builds the same block through global routing each time at one commit and thread count. Setup slack at
+SS rose from +27.9 to +42.0 ps, hold at FF went from +2.8 to +2.5 ps, and clk_syn skew at SS from 50.8 to 69.4 ps, all
+within their limits.
+
+The deliverables are those of release 1.0, in the same places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - where it lives
+   * - GDS
+     - ``build/views/pms.gds``, built by ``make views``
+   * - gate-level netlist, without taps, fill and decap
+     - ``build/views/pms.v``
+   * - abstract
+     - ``views/pms.lef`` (committed)
+   * - timing views at SS, TT and FF, without driving cells, derates or uncertainty
+     - ``views/pms_SS.lib``, ``views/pms_TT.lib``, ``views/pms_FF.lib`` (committed)
+   * - parasitics per corner
+     - ``build/views/pms_SS.spef``, ``pms_TT.spef``, ``pms_FF.spef``
+   * - constraints per mode
+     - ``constraints/pms_func.sdc``, ``constraints/pms_shift.sdc``
+   * - trunk plan
+     - Clock trunk (``doc/clock.rst``)
+   * - latency and skew by region
+     - ``handoff/clock/clock_SS.txt``, ``clock_FF.txt``, ``clock_stages.txt``
+   * - idle and full-load power
+     - ``handoff/power/power_full.txt``, ``power_idle.txt``
+   * - views read and timed at the chip level
+     - ``handoff/views/views_check.txt``
+   * - integration notes
+     - Integration notes (``doc/integration.rst``)
+
+Every report under ``handoff/`` names its generator in its first line and is copied from the build by
+``make handoff``. Sign-off compares the committed LEF and Liberty with the ones each run builds (``[[rebuilt]]``).
+
+SHA-256 of the views that run 015 built:
+
+.. code-block:: text
+
+   d7d262a30a7298e8c5e75e4355f9a3503d490aa16dc68c4875b549cf3047ec85  pms.gds
+   7b8edba99017bc4a0e24712522765f69af12a1d92533cbfec9db46f9900012c6  pms.v
+   433834f60aa5640a932cfa769314083fd4ee55eec57aa8bcbf8dca49c19cf66a  pms_SS.spef
+   55d711bd781420605990c9390c2227a2e50923d9608b9b608d918a6a1a1df9bd  pms_TT.spef
+   8bbc45211d77af8fa0c271c1338cab033ab9ab9e3ea627a0b18cdd1ae550beb9  pms_FF.spef
+   a8b52b563165182bb2244c58d71ae4db80657e1c93801f43b393b4dd5c132af3  pms.lef
+   73e06aa9a4b6a23bb9d7a20e305ef5c896f2acd72d33678231fa04717638a07d  pms_SS.lib
+   dc060d9efb54bb0d3bc5c712bec1d6f5564ca3dbf613d56837c64bd4573e183b  pms_TT.lib
+   5b26a772e7b132cf0a08b996f8ee18e07e3d000dde86e164208a7f48cc75ad21  pms_FF.lib
+
+Nothing is open in the sign-off. The figures that depend on the SRAMs (their timing, hold at their inputs, their power
+and the IR drop) rest on typical-only views and on the specification's macro powers, so they are estimates. The views
+carry one clock-to-output arc per output, the latest, so hold at the chip read from the views is optimistic by the
+spread between the block's earliest and latest arrival at each output (see the views check). Hold at FF keeps +2.5 ps
+inside the block, little for the chip's own variation there. The block was not built by one ``make`` invocation at
+one commit, and a fresh build of the release commit gives other detailed routes (run 016), so its views can differ
+from the released ones.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the pms hard macro is the block of run 010. It was built from an empty build folder in a fresh
 checkout by ``make signoff`` at commit 4697d73 (in four invocations, after three flow faults, see run 010), which
@@ -8,7 +84,7 @@ ended SIGNOFF PASS with every project check on the routed block passing. Its LEF
 ended SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults). The tag ``v1.0`` marks the commit that records the release.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +118,7 @@ Every report under ``handoff/`` names its generator in its first line and is cop
 ``make handoff``. Sign-off compares the committed LEF and Liberty with the ones each run builds (``[[rebuilt]]``).
 
 Checksums
----------
+~~~~~~~~~
 
 SHA-256 of the views that the release run built:
 
@@ -59,7 +135,7 @@ SHA-256 of the views that the release run built:
    21d1dd6699af07a00206e782321ebd702790886ea553db6044c61bb36cb9140f  pms_FF.lib
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 Nothing is open in the sign-off. The figures that depend on the SRAMs (their timing, hold at their inputs, their
 power and the IR drop) rest on typical-only views and on the specification's macro powers, so they are estimates.

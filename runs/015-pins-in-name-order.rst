@@ -134,3 +134,18 @@ Worst paths per clock pair after routing (``make worst-paths``), the first of th
    hold  FF     clk_seq  clk_syn      10.7  u_reset_ctrl/syn_reset$_DFF_P_/D
    hold  FF     clk_seq  clk_seq       5.5  u_cmd_intake/command[22]$_DFFE_PP_/D
    hold  FF     clk_ring clk_ring      9.3  u_ring_bridge/hold_address[11]$_DFFE_PP_/SI
+
+Release
+-------
+
+With its views committed (a2cc935), ``signoff run signoff/pms.toml --release`` on the same build (commit dbeb02b,
+6 cores) ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   SIGNOFF PASS pms: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A run with ``--record`` on the same build then wrote ``runs/signoff.csv`` (the two flags cannot be given together).
+This block is release 1.1. It took two invocations at two commits, so it is not the single ``make signoff`` at one
+commit that closure asks for (run 016).

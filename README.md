@@ -7,53 +7,63 @@ interpolation, a stored half envelope, and a 128-segment quadratic that inverts 
 Stark-phase accumulators report a virtual-Z correction for both qubits of the pair when a pulse ends, and a register
 ring loads the tables and settings. The block has about 77,000 cells after placement and 12 SRAMs.
 
-![Placement by region with the clk_syn trunk and its five gates (run 010)](runs/placement.png)
+![Placement by region with the clk_syn trunk and its five gates (run 015)](runs/placement.png)
 
-![Routing on M4 to M7 of the released block (run 010)](runs/layout.png)
+![Routing on M4 to M7 of the released block (run 015)](runs/layout.png)
 
-Release 1.0 is the block of run 010, built from an empty build folder and signed off at commit 4697d73, with its views
-committed at 4dff38f; the tag `v1.0` marks the commit that records the release (2e0fd1e). `make signoff` ended
-**SIGNOFF PASS** and `signoff run signoff/pms.toml --release` ended **SIGNOFF PASS** (30 passed); the project's own
-checks on the routed block all pass (runs/010). The release notes (`doc/release.rst`) list the deliverables and their
-checksums. The block was not built by a single `make` at one commit: the release run needed four invocations in the
-same build folder after three flow faults, each fixed in the next commit (runs/010). Two later builds by one `make
-signoff` from an empty build folder did not close: run 011 (commit bc8495c) missed hold after the ECO, which commit
-433f9d7 fixed, and run 012 (commit 433f9d7) passed every timing check but missed clk_syn insertion by 2.0 ps (352.0
-ps at SS with the derate), because the global route does not repeat between runs and moved the east spine's wire by
-7.5 ps (runs/011, runs/012). Run 013 (commit 5e2c1cd) places each regional gate at the middle of its registers,
-which brought clk_syn insertion to 320.2 ps, but its ECO raised the slew on one net to 0.362 ns, which commit e4131f3
-fixed; a second invocation in that build redid the ECO and left only the committed views and the recorded figures
-failing, which a block that signs off renews (runs/013). The release stays the block of run 010. RTL is frozen (see below).
+Release 1.1 is the block of run 015. `make signoff` built it from an empty build folder at commit beae5d6, and a
+second invocation in the same build redid the ECO and everything after it at commit 0f86929, after the first ECO left
+one pin over the slew limit. That build failed only on the committed views. Its own views were then committed
+(a2cc935), and `signoff run signoff/pms.toml --release` on the same build ended **SIGNOFF PASS** (30 passed; not
+applicable: frozen, antenna, levels, faults). Every project check on the routed block passed (runs/015). The tag
+`v1.1` marks the commit that records the release, and the release notes (`doc/release.rst`) list the deliverables and
+their checksums. Release 1.0 (run 010, tag `v1.0`) needed four invocations in one build folder after three flow faults.
+
+The block is not yet built by one `make signoff` at one commit that ends SIGNOFF PASS. Run 016, a fresh build of
+a2cc935, repeated run 015's block exactly through global routing, but the detailed router gave other routes from the
+same database, and the ECO's detailed route then stopped on a pin without access (DRT-1231), which commit f684b93
+addresses (runs/016). Because the detailed router does not repeat, a rebuilt block's views can differ from the
+committed ones, and `rebuilt` passes only when they agree within its 1%.
+
+The runs before that each found one cause and fixed it (runs/011 to runs/015). The ECO read the SDC before the
+parasitics and missed hold (433f9d7). Gates at their regions' centres left clk_syn insertion at 352.0 ps, and gates at
+the middle of their registers brought it to about 320 ps (5e2c1cd). An ECO slew buffer was weaker than the cell it
+relieved (e4131f3). Two runs at the same stage inputs parted because the placement repair listed the pins of some nets
+in a different order each time, and every net's pins are now put in name order (beae5d6). An ECO delay cell placed by
+its net's driver ended 95 um of wire from its memory pin and missed slew, and the cells now go at their loads
+(0f86929). RTL is frozen (see below).
 
 ## Targets
 
-Figures from run 010 (commit 4697d73) unless a row says otherwise.
+Figures from run 015 (commits beae5d6 and 0f86929).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained sample rate | 4.0 GS/s | 4.000 GS/s | bench `test=workload`, signoff goals |
 | command to DAC latency | 22 + d cycles, at most 24 | exactly 22 + d | bench `test=latency_malformed` |
-| setup slack at SS, 5% OCV, extracted | 0 | +27.9 ps (func SS), +278.8 (TT), +325.4 (FF); +5,024 ps (shift SS) | signoff slack |
-| hold slack at FF and SS, 5% OCV, extracted | 0 | +2.8 ps (FF), +4.4 ps (SS), after the ECO mended 10 routed misses of up to 3.1 ps | signoff slack |
+| setup slack at SS, 5% OCV, extracted | 0 | +42.0 ps (func SS), +279.4 (TT), +328.7 (FF); +5,144 ps (shift SS) | signoff slack |
+| hold slack at FF and SS, 5% OCV, extracted | 0 | +2.5 ps (FF), +8.4 ps (SS), after the ECO mended 11 routed misses of up to 7.6 ps | signoff slack |
 | slew and capacitance at SS | 0.32 ns | met on every pin | signoff electrical |
-| DRC / LVS | clean | 0 judged markers (43,639 in the rules that stock blocks also break) / clean; no antenna check, the kit has no antenna rules | signoff drc, lvs |
-| clock insertion delay at SS with 5% OCV (clk_syn / clk_seq), SRAM pins included | at most 350 ps | 337.5 / 302.0 ps (321.5 / 287.6 ps without the derate) | `make clock-report` |
-| skew within clk_syn / clk_seq / clk_ring (SS; FF) | at most 80 ps | 50.8 / 7.1 / 15.4 ps; 59.1 / 6.2 ps at FF | `make clock-report` |
-| skew between clk_syn and clk_seq at crossing flops | at most 80 ps | 34.0 ps (SS), 29.4 ps (FF) | `make clock-report` |
-| five regional gates, all enables closed | | enable setup slack +522.8 to +689.8 ps, hold +180.9 to +330.3 ps at SS | `make clock-report` |
+| DRC / LVS | clean | 0 judged markers (43,645 in the rules that stock blocks also break) / clean; no antenna check, the kit has no antenna rules | signoff drc, lvs |
+| clock insertion delay at SS with 5% OCV (clk_syn / clk_seq), SRAM pins included | at most 350 ps | 328.2 / 281.5 ps (312.6 / 268.1 ps without the derate) | `make clock-report` |
+| skew within clk_syn / clk_seq / clk_ring (SS; FF), with the derate | at most 80 ps | 69.4 / 9.2 / 27.2 ps; 67.0 / 8.3 / 19.3 ps at FF | `make clock-report` |
+| skew between clk_syn and clk_seq at crossing flops, with the derate | at most 80 ps | 35.8 ps (SS), 31.4 ps (FF) | `make clock-report` |
+| five regional gates, all enables closed | | enable setup slack +522.0 to +690.1 ps, hold +185.4 to +334.2 ps at SS | `make clock-report` |
 | clk_syn flops behind a gate | at least 85% | 92.2% | `make clock-report` |
-| SLVT share of cells | at most 35% | 0% (LVT 49.2%, RVT 50.8% of 79,459 cells) | `make block-figures` |
+| SLVT share of cells | at most 35% | 0% (LVT 49.3%, RVT 50.7% of 79,296 cells) | `make block-figures` |
 | outline | 5:1, long edges north and south; at most 33,700 um2 | 410.40 x 82.08 um, 33,686 um2 | signoff goals |
 | starting utilisation | 52% | 49.9% after the scan swap (run 002); 51.4% routed, memories counted as cells | signoff |
 | signal layers | M1 to M7 | detailed route on M2 to M7, 0 violations | signoff routing |
-| idle power against full load | at most 15% | 12.17% (2.71 of 22.30 mW, standard cells at SS) | `make power-windows` |
+| idle power against full load | at most 15% | 12.10% (2.69 of 22.27 mW, standard cells at SS) | `make power-windows` |
 | static IR drop per rail | at most 2.5% | 0.73% (4.6 mV) | signoff ir |
 | scan chains | 16, each in one domain | 16 chains (14 x 565/566 clk_syn, 188 clk_seq, 246 clk_ring), shift passes on the routed netlist | `make scan-shift` |
 | RTL lines and branches covered | 90% | 99.1% and 98.6% | signoff coverage |
 | mutants caught (all / control) | 85% / 70% | 90% / 90% | signoff mutants |
 
 Figures through the SRAMs rest on their typical-only views, and the power and IR figures on the specification's
-macro powers, so those are estimates. Nothing is open: `signoff/pending` is empty.
+macro powers, so those are estimates. Nothing is open: `signoff/pending` is empty. The thinnest margins are hold at FF
+(+2.5 ps, which leaves the chip little room for its own variation there) and clk_syn skew (69.4 ps of 80), which
+moves by up to 17 ps from one placement to the next with where the clock balance leaves its branches (runs/015).
 
 ## RTL freeze
 
@@ -107,9 +117,9 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
 inputs changes. CI takes about 30 minutes on this machine, most of it synthesis and global placement.
 
-The release run's stages took 7 minutes for synthesis, 12 for floorplan and placement, 10 for the clock tree, 13 for
-global route with the clock balance, 50 for detailed routing on 12 threads, 33 for the ECO, 19 for the final
-database, GDS and views, and 25 for the whole sign-off on 8 cores with the project's checks beside it
-(runs/010). One `make signoff` from an empty build folder took 92 minutes in run 012 on the same thread counts,
-25 of them in detailed routing (runs/012). The global route stage does not repeat between runs at the same commit
-and thread count (runs/011), so a rebuilt block and its views differ slightly from the released ones.
+One `make signoff` from an empty build folder takes about 85 minutes on this machine at the flow's pinned thread
+counts: in run 015, 3 minutes for synthesis, 6 for floorplan and placement, 3 for the clock tree, 7 for global route
+with the clock balance, 25 for detailed routing on 12 threads, 17 for the ECO, and 24 for the final database, GDS,
+views, the whole sign-off and the project's checks (runs/015). At a fixed commit and thread count the flow builds the
+same block through global routing each time, since every net's pins are put in name order after the placement repair
+(runs/014). The detailed router does not repeat its routes from the same database (runs/016).
