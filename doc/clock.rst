@@ -6,8 +6,8 @@ tree builder runs. The clock pin drives a drop straight down to a centre buffer 
 drives an east-west spine with three taps, and the taps drive the five regional clock gates and the buffers of the
 ungated branches. The tree builder then adds one tree below each gate and each ungated buffer, and leaves everything
 above them alone. The trunk is written by ``flow/scripts/clock_trunk.tcl``, and the balancing pads and the SRAM pin
-buffers by ``flow/scripts/clock_balance.tcl``. This note describes the trunk as built in run 015 (``6_final.odb`` of
-that run with its ``6_final.spef``), so that the chip's clock can be matched to it.
+buffers by ``flow/scripts/clock_balance.tcl``. This note describes the trunk as built in run 015, the block of release
+1.1 (``6_final.odb`` of that run with its ``6_final.spef``), so that the chip's clock can be matched to it.
 
 Entry
 -----
