@@ -149,38 +149,6 @@ if {[llength $edits]} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Nets of the new cells' neighbours
-    # A neighbour's pin can lose its last access point to the new cell, and
-    # the detailed route then stops with DRT-1231 on a net that the ECO did
-    # not touch (runs/016). Their wires are routed again as well, but for
-    # the clock nets, which keep the wires that the balance was timed on.
-    set window [expr {3 * $microns}]
-    set areas {}
-    foreach inst [$block getInsts] {
-        if {![regexp {(^|/)eco_(hold|slew)_} [$inst getName]]} continue
-        set box [$inst getBBox]
-        set row_height [expr {[$box yMax] - [$box yMin]}]
-        lappend areas [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $row_height}] \
-            [expr {[$box xMax] + $window}] [expr {[$box yMax] + $row_height}]]
-    }
-    set neighbours 0
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock]} continue
-        set box [$other getBBox]
-        foreach area $areas {
-            lassign $area x_min y_min x_max y_max
-            if {[$box xMax] < $x_min || [$box xMin] > $x_max || [$box yMax] < $y_min || [$box yMin] > $y_max} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                lappend touched [$net getName]
-            }
-            incr neighbours
-            break
-        }
-    }
-    puts "eco: nets of $neighbours cells around the new ones routed again"
-
     # Wires of the changed nets
     foreach name [lsort -unique $touched] {
         set net [$block findNet $name]
