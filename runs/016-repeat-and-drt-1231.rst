@@ -38,8 +38,21 @@ commit therefore differs from the last one in its routes, and its views can diff
 The ECO's stop
 --------------
 
-The pin that lost its access belongs to a flop that the ECO did not touch. The ECO database was not written, so the
-new cells' places are not on record, but the detailed router checks pin access again only around what changed, so a new
-cell beside the flop and the old wires around it are the likely cause. Commit f684b93 has the ECO take the wires off the signal nets of every cell within 3 um and one
-row of a new cell, so that they are routed again with the changed ones. Clock nets keep their wires, which the balance
-was timed on.
+The pin that lost its access belongs to a flop that the ECO did not touch. Commit f684b93 had the ECO take the wires
+off the signal nets of every cell within 3 um and one row of a new cell (226 cells), so that they would be routed
+again with the changed ones. A second ``make signoff`` in the same build at that commit redid the ECO and stopped
+again, after two iterations of the detailed route, on another flop of the same module:
+
+.. code-block:: text
+
+   eco: nets of 226 cells around the new ones routed again
+   [INFO DRT-0199]   Number of violations = 648.
+   [INFO DRT-0199]   Number of violations = 102.
+   [ERROR DRT-1231] Pin u_vz_report/store\[10\]\[2\]$_DFFE_PP_/SE does not have access point
+
+Both flops (x = 188.1 and 195.4 um, y = 65 um) lie 7 to 14 um west and 11 um north of the BUFx24 that drives
+net7297, whose 68 loads the ECO's slew edit puts behind a new BUFx12f at that driver. Neither is within 3 um of a new
+cell, so the neighbours' wires were not the cause, and commit 9834091 takes the change out again. The ECO database was
+not written in either invocation, so where the new buffer ended is not on record. The next step is to reroute the nets
+of the pins that the router names, as the error comes, rather than guess them beforehand. Run 016 has no routed
+block.

@@ -179,7 +179,7 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - a2cc935
      - ECO, one ``make signoff`` from an empty build folder (48 min); the same block as run 015 through global
        routing, other detailed routes, and the ECO's detailed route stopped with DRT-1231 on a pin that it had not
-       touched
+       touched. A second invocation at f684b93, which rerouted the nets around the new cells, stopped the same way
      - not reached
      -
      -

@@ -21,9 +21,10 @@ their checksums. Release 1.0 (run 010, tag `v1.0`) needed four invocations in on
 
 The block is not yet built by one `make signoff` at one commit that ends SIGNOFF PASS. Run 016, a fresh build of
 a2cc935, repeated run 015's block exactly through global routing, but the detailed router gave other routes from the
-same database, and the ECO's detailed route then stopped on a pin without access (DRT-1231), which commit f684b93
-addresses (runs/016). Because the detailed router does not repeat, a rebuilt block's views can differ from the
-committed ones, and `rebuilt` passes only when they agree within its 1%.
+same database, and the ECO's detailed route then stopped on a flop pin without access (DRT-1231). Rerouting the nets
+around the new cells did not clear it, and that change was taken out again (runs/016). Because the detailed router does
+not repeat, a rebuilt block's views can differ from the committed ones, and `rebuilt` passes only when they agree
+within its 1%.
 
 The runs before that each found one cause and fixed it (runs/011 to runs/015). The ECO read the SDC before the
 parasitics and missed hold (433f9d7). Gates at their regions' centres left clk_syn insertion at 352.0 ps, and gates at
