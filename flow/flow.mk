@@ -27,12 +27,13 @@ FLOW_FLOORPLAN_INPUTS := flow/floorplan.mk flow/scripts/regions.tcl flow/scripts
 FLOW_PLACE_INPUTS := flow/place.mk flow/scripts/regions.tcl flow/scripts/pins.tcl \
   flow/scripts/place.tcl flow/scripts/connect_supply.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/scan_place.tcl flow/scripts/place_regions.tcl flow/scripts/release_regions.tcl \
-  flow/scripts/net_order.tcl
+  flow/scripts/net_order.tcl flow/scripts/free_lists.tcl
 FLOW_CTS_INPUTS := flow/cts.mk flow/scripts/regions.tcl flow/scripts/clock_trunk.tcl \
   flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/post_cts.tcl \
-  constraints/pms_func.sdc constraints/pms_flow.sdc
+  flow/scripts/free_lists.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_ROUTE_INPUTS := flow/route.mk flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/net_order.tcl flow/scripts/clock_sinks.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
+  flow/scripts/net_order.tcl flow/scripts/clock_sinks.tcl flow/scripts/free_lists.tcl \
+  constraints/pms_func.sdc constraints/pms_flow.sdc
 FLOW_ECO_INPUTS := flow/route.mk flow/scripts/eco_find.tcl flow/scripts/eco_apply.tcl flow/scripts/eco.tcl
 FLOW_FINAL_INPUTS := flow/final.mk flow/scripts/final_report.tcl
 
@@ -62,6 +63,18 @@ $(FLOW_STAMPS)/eco.sha: flow-force
 $(FLOW_STAMPS)/final.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_FINAL_INPUTS))
 
+# Free object numbers put in one order in a stage's database
+# (flow/scripts/free_lists.tcl), in a session of its own, so that the next
+# stage numbers its new objects alike in every run.
+define flow_free_lists
+	@mkdir -p $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)
+	PMS_ODB=$(FLOW_RESULTS)/$(1).odb openroad -no_init -no_splash -exit flow/scripts/free_lists.tcl \
+	  > $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/$(1)_free_lists.log 2>&1 \
+	  && grep '^free_lists:' $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/$(1)_free_lists.log \
+	  || { tail -5 $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/$(1)_free_lists.log; \
+	       echo "flow: free_lists.tcl did not finish on $(1).odb"; rm -f $(FLOW_RESULTS)/$(1).odb; exit 1; }
+endef
+
 # Stages
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -75,21 +88,26 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_free_lists,3_3_place_gp)
 
 place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_free_lists,3_place)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
+	$(call flow_free_lists,4_cts)
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
+	$(call flow_free_lists,5_1_grt)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
+	$(call flow_free_lists,5_2_route)
 
 # ECO on the routed database (flow/scripts/eco_find.tcl, eco_apply.tcl):
 # the first session names the nets, extracts the wires and lists delay cells
@@ -106,7 +124,21 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/e
 	rm -f $@ $(FLOW_RESULTS)/eco_edits.txt
 	$(call flow_run,flow/scripts/eco_find.tcl,5_3_eco_find,eco_find,$@)
 	@test -f $(FLOW_RESULTS)/eco_edits.txt || { echo "flow: the ECO wrote no edit list"; exit 1; }
-	$(call flow_run,flow/scripts/eco_apply.tcl,5_3_eco_apply,eco_apply,$@)
+	rm -f $(FLOW_RESULTS)/eco_clear.txt
+	@for attempt in 1 2 3 4; do \
+	  stem=5_3_eco_apply$$([ $$attempt -gt 1 ] && echo _$$attempt); \
+	  log=$(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/$$stem.log; \
+	  $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) \
+	    RUN_LOG_NAME_STEM=$$stem; \
+	  if tail -n 5 $$log | grep -q '^eco_apply: done'; then exit 0; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then rm -f $@; echo "flow: eco_apply.tcl did not finish (logs/$$stem.log)"; exit 1; fi; \
+	  if grep -qxF "$$pin" $(FLOW_RESULTS)/eco_clear.txt 2>/dev/null; then \
+	    rm -f $@; echo "flow: the ECO's detailed route stopped at $$pin again (DRT-1231)"; exit 1; fi; \
+	  echo "$$pin" >> $(FLOW_RESULTS)/eco_clear.txt; \
+	  echo "flow: the ECO's detailed route stopped at $$pin (DRT-1231); the ECO runs again with its cell's nets cleared"; \
+	done; \
+	rm -f $@; echo "flow: the ECO's detailed route did not finish in 4 attempts"; exit 1
 
 # Routed database: the wires are extracted and timed once more.
 route: $(FLOW_RESULTS)/5_route.odb

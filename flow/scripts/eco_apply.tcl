@@ -149,6 +149,30 @@ if {[llength $edits]} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
+    # Pins that the detailed router found without an access point in an
+    # earlier attempt (DRT-1231, read from its log by the flow): the wires
+    # of every signal net on their cells are taken off too, so that the
+    # router lays those nets again with the new cells' nets. The router had
+    # stopped so on flops 7 to 14 um from a rebuffered driver whose own
+    # nets it had not been asked to touch (runs/016).
+    set cleared_file $::env(RESULTS_DIR)/eco_clear.txt
+    if {[file exists $cleared_file]} {
+        set file [open $cleared_file]
+        while {[gets $file pin] >= 0} {
+            set pin [string trim $pin]
+            if {$pin eq ""} continue
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} { error "eco: cell of pin $pin not found" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                lappend touched [$net getName]
+                puts "eco: clearing [$net getName] at pin $pin"
+            }
+        }
+        close $file
+    }
+
     # Wires of the changed nets
     foreach name [lsort -unique $touched] {
         set net [$block findNet $name]
