@@ -40,7 +40,7 @@ $(VIEWS_CHECK)/block_%.txt: $(VIEWS_DIR)/pms_%.lib scripts/views_block.tcl flow/
 
 views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/block_$(corner).txt)
 	@status=0; summary=$(VIEWS_CHECK)/summary.txt; \
-	echo "# Written by make views-check from $(VIEWS_DIR)" > $$summary; \
+	echo "# Written by make views-check from $(BUILD)/views" > $$summary; \
 	for corner in $(VIEWS_CORNERS); do \
 	  rm -f $(VIEWS_CHECK)/summary_$$corner.txt; \
 	  PMS_CORNER=$$corner PMS_VIEWS=$(VIEWS_DIR) PMS_FIGURES=$(VIEWS_CHECK)/block_$$corner.txt PMS_OUT=$(VIEWS_CHECK) \
