@@ -187,3 +187,15 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route
      -
      - `016-repeat-and-drt-1231.rst`
+   * - 017
+     - 583c26c
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (83 min); SIGNOFF FAIL only on the
+       committed views, which were run 015's. Free object numbers are put in one order after each stage, so that a
+       rebuild repeats the block. Its views and figures went in at 2e34c2a, and the sign-off on its build then passed
+     - +38.5 (signoff slack)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,837
+     - `017-free-numbers.rst`
