@@ -6,8 +6,10 @@ tree builder runs. The clock pin drives a drop straight down to a centre buffer 
 drives an east-west spine with three taps, and the taps drive the five regional clock gates and the buffers of the
 ungated branches. The tree builder then adds one tree below each gate and each ungated buffer, and leaves everything
 above them alone. The trunk is written by ``flow/scripts/clock_trunk.tcl``, and the balancing pads and the SRAM pin
-buffers by ``flow/scripts/clock_balance.tcl``. This note describes the trunk as built in run 015, the block of release
-1.1 (``6_final.odb`` of that run with its ``6_final.spef``), so that the chip's clock can be matched to it.
+buffers by ``flow/scripts/clock_balance.tcl``. This note describes the trunk as built in run 017 (``6_final.odb`` of
+that run with its ``6_final.spef``), so that the chip's clock can be matched to it. Run 017 replaced run 015, the block
+of release 1.1. Its trunk came out as in run 015, with every trunk cell in the same place, and its insertion figures
+per branch differ from run 015's by at most 2.1 ps and its skews by at most 2.5 ps.
 
 Entry
 -----
@@ -16,7 +18,7 @@ The three clock pins sit side by side at the middle of the north edge, on M5 at 
 only the centre buffer (``clk_syn_centre``, BUFx24). There is no buffer at the pin. The drop is 46 um of M5 straight
 south from the pin to the centre buffer, between x = 206.4 and 207.2 um, with short M4 steps between tracks (1.8 um in
 all). The clock reaches the buffer's input at 20 ps at SS. The centre buffer sits at the spine's height, which is the
-median height of the gated registers when the trunk is built (y = 35.5 um in run 015). It drives the spine taps and
+median height of the gated registers when the trunk is built (y = 35.5 um in run 017). It drives the spine taps and
 nothing else, so neither arm of the spine loads the other through the drop.
 
 Spine
@@ -26,12 +28,12 @@ The spine is one net, ``clk_syn_spine``, from the centre buffer to three BUFx12f
 ``clk_syn_spine_west`` stands halfway between the gates of channels 0 and 1 as the trunk places them,
 ``clk_syn_spine_middle`` at the shared gate, 4 um east of the centre buffer, and ``clk_syn_spine_east`` halfway between
 the gates of channels 2 and 3. Each tap drives the gates and ungated buffers of its own side. Their positions in
-run 015 are in the table below.
+run 017 are in the table below.
 
-No layer, width or shielding rule is set on the trunk nets, so the router chose them. In run 015 both arms of the spine
+No layer, width or shielding rule is set on the trunk nets, so the router chose them. In run 017 both arms of the spine
 run on M6 at the layer's default width of 32 nm, the west arm 74 um long at y = 28.3 um and the east arm 69 um at
 y = 27.9 to 28.2 um, and short M5 wires join them to the centre buffer and the taps. At SS the clock reaches the west
-tap's input at 72.2 ps, the east tap's at 73.2 ps and the middle tap's at 61.3 ps. The wires from the taps to the gates
+tap's input at 72.8 ps, the east tap's at 73.9 ps and the middle tap's at 61.9 ps. The wires from the taps to the gates
 run on M4, M5 and M6 on the west side (13 um of them on M6) and on M4 and M5 in the middle and on the east side. A rule
 of double width and spacing on M4 to M7 was tried on the trunk nets and taken out again, because the detailed router
 could not clear about 50 violations where the wide wires met their vias and pins.
@@ -45,8 +47,8 @@ gates of their side. Up to run 012 each gate stood at its region's centre, with 
 centres. The tree builder then planned the trees of channels 0 and 3 from a root far from most of their registers, and
 in run 012 that left clk_syn insertion at 352.0 ps. Run 013 was the first with the gates at their registers and
 measured 320.2 ps.
-A region without ungated registers loses its buffer again, which in run 015 left buffers in channel 1, the shared
-region and channel 2. In run 015 the trunk placed the gate of channel 0 at x = 128.5 um, 83 um east of its region's
+A region without ungated registers loses its buffer again, which in run 017 left buffers in channel 1, the shared
+region and channel 2. In run 017 the trunk placed the gate of channel 0 at x = 128.5 um, 83 um east of its region's
 centre (x = 46.0 um), and the gate of channel 3 at x = 297.3 um, 67 um west of its centre (x = 364.4 um), in the
 regions of channels 1 and 2, where many of their registers are. Gates and buffers are placed but not fixed, and the
 clock tree stage moves them towards their registers. It moved the five gates by 0.2 to 8.4 um along the spine and 5 to
@@ -55,11 +57,12 @@ moves them after the clock tree stage. The table gives every trunk cell but the 
 clk_syn sinks below it.
 
 This table and the stage table further down are written from the clock report by
-``make clock-report PMS_DOC=doc/clock.rst PMS_RUN=015``, with ``BUILD`` set to the build folder of run 015.
+``make clock-report PMS_DOC=doc/clock.rst PMS_RUN=017``, with ``BUILD`` set to the build folder of run 017 and
+``PMS_HANDOFF`` set outside it, so that the build's own hand-off reports stay as the run wrote them.
 
 .. trunk table begin
 
-Run 015, /work/r015/build/flow/results/asap7/pms/base/6_final.odb with extracted parasitics (6_final.spef).
+Run 017, /work/r017/build/flow/results/asap7/pms/base/6_final.odb with extracted parasitics (6_final.spef).
 
 .. list-table::
    :header-rows: 1
@@ -149,28 +152,28 @@ The branches are balanced twice. After the trees are built, pads (BUFx2) go ahea
 placement estimates. The global route stage then routes the clock nets, takes every one of those pads out and balances
 again on the global route's wires, so the final pads are sized on the better estimate. A branch is padded towards the
 slowest branch's mean arrival by the delay that one pad was seen to add in the round before (22.2 to 25.0 ps on the
-global route in run 015). A pad goes in where a branch is short by at least 0.7 of that delay and comes out where the
+global route in run 017). A pad goes in where a branch is short by at least 0.7 of that delay and comes out where the
 branch is more than 3 ps past the slowest one.
 
-In run 015 the global route stage took out the 33 pads of the first balance and put in 32: 14 on clk_syn branches, 9 at
+In run 017 the global route stage took out the 33 pads of the first balance and put in 32: 14 on clk_syn branches, 9 at
 SRAM pins and 9 on clk_seq. The slowest branch was channel 3's gated one, and the gates of channels 0 and 3 were within
 0.7 of a pad of it and got none. The gates of channels 1 and 2 got a pad in the first round, which put them 12 and 8 ps
 past it, and ended without one. Channel 2's gate alternated between none and one pad before it settled. The shared gate
 ended with 3 pads, and the ungated buffers of channel 1, the shared region and channel 2 with 4, 5 and 2. The balance
-runs at most five rounds. In run 015 the fifth round changed nothing, so every branch ended where the global route's
-estimate last put it. On the extracted wires the branches came out 16 to 28 ps earlier than that estimate (SS with the
-derate), and the branch means now lie between 263.1 ps (channel 1 gated) and 282.2 ps (channel 3 gated) at SS. The
-shared gated branch is at 279.3 ps.
+runs at most five rounds. In run 017 the fifth round changed nothing, so every branch ended where the global route's
+estimate last put it. On the extracted wires the branches came out 14.5 to 27.1 ps earlier than that estimate (SS with
+the derate), and the branch means now lie between 264.0 ps (channel 1 gated) and 282.4 ps (channel 3 gated) at SS. The
+shared gated branch is at 279.7 ps.
 
 The ungated registers hang on the three ungated buffers by where they were placed when the trunk was built, not by
-module. In run 015 there are 619 of them, 7.8% of the clk_syn registers, against about 2% in the plan. The phase
+module. In run 017 there are 619 of them, 7.8% of the clk_syn registers, against about 2% in the plan. The phase
 accumulators alone are 4.0%, and the clk_syn half of the ring bridge, which holds the copied access and its result, is
 another 2.2%.
 
 .. list-table::
    :header-rows: 1
 
-   * - ungated registers (run 015)
+   * - ungated registers (run 017)
      - count
      - branch
    * - phase accumulators, 80 per channel
@@ -196,7 +199,7 @@ another 2.2%.
 Regional trees and SRAM clock pins
 ----------------------------------
 
-The tree builder uses BUFx12f only. In run 015 each channel's tree has four levels (one root buffer, two or four, then
+The tree builder uses BUFx12f only. In run 017 each channel's tree has four levels (one root buffer, two or four, then
 eight, then 83 to 95 leaf buffers for 1,590 registers), the shared tree three levels (one, four, then 51 leaf buffers
 for 937 registers) and the ungated trees two levels (channel 1 and shared) or three (channel 2). The registers sit 3 to
 5 um from their leaf buffer on average and 46 um at most (channel 3). The trees follow their registers wherever
@@ -208,27 +211,27 @@ The tree builder would give the SRAMs a tree of their own, clocked well ahead of
 takes the SRAM clock pins off before the trees are built. Afterwards each pin gets its own BUFx4f beside it, fed from
 the level above the nearest leaf buffer, or from one level higher where the pin would still be late, with BUFx2 pads
 ahead of it where it would be early. The aim is the region's mean register arrival within 12 ps, and it is set again on
-the global route's wires together with the branches. In run 015 all twelve pins hang on the second level of their
+the global route's wires together with the branches. In run 017 all twelve pins hang on the second level of their
 channel's gated tree. Every pin in channels 1, 2 and 3 has one pad, and channel 0's have none. At SS the pins arrive
-between 6.1 ps before (channel 0) and 6.5 ps after (channel 2) their channel's mean register arrival.
+between 6.2 ps before (channel 0) and 6.2 ps after (channel 2) their channel's mean register arrival.
 
 clk_seq
 -------
 
 clk_seq has no trunk. Its 188 registers sit in the shared region (176) and at the edge of channel 2's region (12), on
 one tree of three levels (one, 8, then 16 BUFx12f). The balancing script pads the pin until clk_seq's mean arrival at
-the crossing flops is within a pad of clk_syn's there, on placement estimates and again on the global route. In run 015
+the crossing flops is within a pad of clk_syn's there, on placement estimates and again on the global route. In run 017
 this took 9 BUFx2 pads in a chain between the pin and the tree, and the clock reaches the tree's first buffer at
-182.5 ps at SS. At the crossing flops the two clocks then differ by at most 34.1 ps at SS and 29.9 ps at FF.
+182.8 ps at SS. At the crossing flops the two clocks then differ by at most 32.7 ps at SS and 27.9 ps at FF.
 
 clk_ring
 --------
 
 clk_ring's 246 registers hang on a three-level tree (one, 2, then 11 BUFx12f) straight from the pin, without pads,
 since clk_ring is asynchronous to both other clocks and has no insertion limit. The plan runs it from the west edge
-registers to the east edge registers through the shared region. In run 015 240 of the registers were placed in
+registers to the east edge registers through the shared region. In run 017 240 of the registers were placed in
 channel 2's region and the other 6 in the shared region, and the farthest is 77 um from its leaf buffer. The latest
-sink is at 135.6 ps at SS.
+sink is at 135.5 ps at SS.
 
 Latency by stage
 ----------------
@@ -242,7 +245,7 @@ together (140 ps).
 
 .. stage table begin
 
-Run 015, /work/r015/build/flow/results/asap7/pms/base/6_final.odb with extracted parasitics (6_final.spef).
+Run 017, /work/r017/build/flow/results/asap7/pms/base/6_final.odb with extracted parasitics (6_final.spef).
 The rise of the mean arrival over each stage, over the five gated branches (ps).
 
 .. list-table::
@@ -260,9 +263,9 @@ The rise of the mean arrival over each stage, over the five gated branches (ps).
      - none
    * - spine to the gate input, pads included
      - 100
-     - 107 to 147
-     - 112 to 155
-     - 66 to 83
+     - 107 to 148
+     - 113 to 155
+     - 67 to 84
    * - regional gate
      - 40
      - 23 to 26
@@ -270,29 +273,29 @@ The rise of the mean arrival over each stage, over the five gated branches (ps).
      - 13 to 15
    * - regional tree to the registers
      - 130
-     - 109 to 149
+     - 109 to 148
      - 114 to 156
-     - 66 to 97
+     - 66 to 96
    * - clk_syn insertion, earliest / mean / latest sink (limit 350)
      - 310
-     - 246.5 / 273.7 / 312.6
-     - 258.9 / 287.4 / 328.2
-     - 148.0 / 167.3 / 211.8
+     - 247.7 / 274.5 / 312.9
+     - 260.1 / 288.2 / 328.5
+     - 147.7 / 167.8 / 211.8
    * - clk_seq insertion, earliest / mean / latest sink (limit 350)
      -
-     - 259.4 / 264.4 / 268.1
-     - 272.3 / 277.6 / 281.5
-     - 144.1 / 148.7 / 152.0
+     - 259.6 / 264.3 / 267.5
+     - 272.6 / 277.5 / 280.9
+     - 144.3 / 148.5 / 151.3
 
 .. stage table end
 
-The four channel branches reach their gate's input at 107 to 110 ps at SS, inside 140 ps. Of that, the drop takes
+The four channel branches reach their gate's input at 107 to 111 ps at SS, inside 140 ps. Of that, the drop takes
 20 ps, the centre buffer 37 ps, the spine wire 15 to 16 ps to the outer taps and the taps 31 to 32 ps. The shared
-branch reaches its gate at 147 ps because its three pads (61 ps) bring its shorter tree up to the others. The gates
-take 23 to 26 ps against 40. The channel trees have four levels where the plan counted three, and take 131 to 149 ps
+branch reaches its gate at 148 ps because its three pads (61 ps) bring its shorter tree up to the others. The gates
+take 23 to 26 ps against 40. The channel trees have four levels where the plan counted three, and take 131 to 148 ps
 against 130, while the shared tree with its three levels takes 109 ps. The latest sink is a channel 3 register at
-312.6 ps at SS and 328.2 ps with the derate, 21.8 ps inside the limit. clk_seq's latest sink is at 268.1 ps and
-281.5 ps with the derate.
+312.9 ps at SS and 328.5 ps with the derate, 21.5 ps inside the limit. clk_seq's latest sink is at 267.5 ps and
+280.9 ps with the derate.
 
 Run 008, the first routed block, had a root buffer at the pin (23 ps that isolated nothing), routed the east arm of
 the spine on M4 so that the east tap saw the clock 20 ps after the west tap, and balanced on placement estimates only.
@@ -326,40 +329,40 @@ difference between the launching and capturing clock pins of a timed crossing pa
 the run. The target then runs the report once more with an insertion limit of 0 ps and requires it to fail on clk_syn's
 insertion.
 
-Run 015 passes every clock figure at both corners:
+Run 017 passes every clock figure at both corners:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 015)
+   * - figure (run 017)
      - limit
      - SS
      - FF
    * - clk_syn insertion, with the derate (ps)
      - 350 at SS
-     - 328.2
-     - 222.4
+     - 328.5
+     - 222.3
    * - clk_seq insertion, with the derate (ps)
      - 350 at SS
-     - 281.5
-     - 159.6
+     - 280.9
+     - 158.9
    * - skew within clk_syn / clk_seq / clk_ring (ps)
      - 80
-     - 66.1 / 8.7 / 25.9
-     - 63.8 / 7.9 / 18.4
+     - 65.2 / 7.9 / 25.6
+     - 64.1 / 7.1 / 18.0
    * - skew between clk_syn and clk_seq at the crossing flops (ps)
      - 80
-     - 34.1
-     - 29.9
+     - 32.7
+     - 27.9
    * - gate enable slack, worst setup / hold (ps)
      - 0
-     - 522.0 / 185.4
-     - 740.1 / 95.3
+     - 521.8 / 183.9
+     - 739.0 / 94.4
    * - clk_syn registers behind a gate
      - 85%
      - 92.2%
      - 92.2%
 
-The skew within clk_syn is 66.1 ps at SS and 63.8 ps at FF, over the plan's budget of 60 ps but inside the
-specification's limit of 80 ps. Most of it is in channel 3's gated tree (51.2 ps at SS and 56.9 ps at FF), whose
+The skew within clk_syn is 65.2 ps at SS and 64.1 ps at FF, over the plan's budget of 60 ps but inside the
+specification's limit of 80 ps. Most of it is in channel 3's gated tree (51.8 ps at SS and 57.4 ps at FF), whose
 registers reach 46 um from their leaf buffers.
