@@ -54,9 +54,9 @@ routed netlists, each from three random starting states and from all ones.
      - medium
      - clk_syn loads a clk_seq value on the unaligned edge after its launch, and clk_seq reads clk_syn registers loaded
        on unaligned edges.
-     - bench ``test=latency_malformed``; sign-off timing in runs 008, 010 and 015, where the functional SDC has no
-       exception between the two clocks: both directions met setup at SS, TT and FF and hold at FF (run 015: worst
-       +79.8 ps setup at SS, +10.7 ps hold at FF)
+     - bench ``test=latency_malformed``; sign-off timing in runs 008, 010, 015 and 017, where the functional SDC has
+       no exception between the two clocks: both directions met setup at SS, TT and FF and hold at FF (run 017: worst
+       +84.0 ps setup at SS, +7.7 ps hold at FF)
    * - DR-07
      - Malformed pulse commands reserved a report entry and were dropped at dispatch, so eight of them blocked
        ``cmd_ready`` for good.
@@ -83,7 +83,7 @@ routed netlists, each from three random starting states and from all ones.
      - Every regional gate is forced open while clk_syn is in reset.
      - ``make four-state`` on the RTL (no control output unknown after any reset; its self-test fails a design whose
        gates never open); sign-off gate-level simulation of the synthesized and routed netlists in run 008, every bench
-       passing from three random starts and from all ones, and again on run 015's netlists
+       passing from three random starts and from all ones, and again on the netlists of runs 015 and 017
    * - DR-11
      - 340 x 68 um at 52% leaves almost nothing for logic once 12,800 scan flops are counted.
      - high
@@ -102,8 +102,8 @@ routed netlists, each from three random starting states and from all ones.
      - Clocking the SRAMs 50 ps early uses most of the skew limit and leaves almost no SRAM input hold at FF.
      - medium
      - SRAM clock pins at their region's mean arrival; flops that drive SRAMs are not SLVT; hold buffers budgeted.
-     - ``make clock-report`` on the routed block (run 015): every SRAM clock pin within 7.0 ps of the mean of its
-       region's gated registers at SS; sign-off hold at FF (run 015): every SRAM input met, worst +4.4 ps at channel
+     - ``make clock-report`` on the routed block (run 017): every SRAM clock pin within 7.2 ps of the mean of its
+       region's gated registers at SS; sign-off hold at FF (run 017): every SRAM input met, worst +4.8 ps at channel
        0's sine memory write enable.
        That margin rests on the memories' typical-only view, so it is an estimate.
    * - SR-1

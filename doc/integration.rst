@@ -5,16 +5,17 @@ The block is delivered as a hard macro, ``pms``, of 410.40 x 82.08 um, to be pla
 sequencer and the flux DAC array. Eight copies serve the chip's 32 couplers. These notes give what the chip team needs
 beyond the interface specification.
 
-Every figure below comes from run 015, the block of release 1.1, which ``make signoff`` built into an empty build
-folder and took through the ECO again after a fix, with the sign-off and the project's own checks. Its release run
-ended with SIGNOFF PASS, and the project's own checks on the routed block (scan shift, four-state simulation, clock
-report, block figures, power windows and views check) passed.
+Every figure below comes from run 017, the block whose views are committed. One ``make signoff`` built it from an
+empty build folder at commit 583c26c and ran the sign-off and the project's own checks on it. That sign-off failed only
+on ``rebuilt``, since the committed views were still those of run 015. Run 017's views were committed afterwards, and
+the sign-off on its build then ended with SIGNOFF PASS. The project's own checks on the routed block (scan shift,
+four-state simulation, clock report, block figures, power windows and views check) passed.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the three
-Liberty files of run 015 are also committed under ``views/``.
+Liberty files of run 017 are also committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +52,13 @@ arrival at that pin. ``make views-check`` reports that spread.
 
 ``make views-check`` places the macro alone in a wrapper at each corner, under the block's SDC without derates and
 uncertainty, and requires every clock-to-output, setup and hold figure of the Liberty view to agree with the block's
-own timing within 1 ps or 1% of the figure, whichever is larger. On run 015's views it passed at all three corners. Its
+own timing within 1 ps or 1% of the figure, whichever is larger. On run 017's views it passed at all three corners. Its
 self-test failed, as it should, on a Liberty view with one arc changed and on a LEF view with one pin removed.
 
 .. list-table::
    :header-rows: 1
 
-   * - views check (run 015)
+   * - views check (run 017)
      - SS
      - FF
      - TT
@@ -67,14 +68,14 @@ self-test failed, as it should, on a Liberty view with one arc changed and on a 
      - 244, 204, 198
    * - largest difference (ps, ``flux_valid[1]`` rise)
      - -2.55
-     - -2.11
+     - -2.12
      - -2.32
    * - clock-to-output arc later than the earliest arrival, at most (ps, ``cmd_ready``)
-     - 30.0
-     - 14.6
-     - 20.1
+     - 30.3
+     - 14.9
+     - 20.4
 
-Chip-level hold on outputs from the view is therefore optimistic by up to 14.6 ps at FF. The check also reports that
+Chip-level hold on outputs from the view is therefore optimistic by up to 14.9 ps at FF. The check also reports that
 ``scan_en`` and ``vz_data[2]`` have no timing arc in either the block or the view, and that the LEF has all 229 netlist
 ports as pins with both supplies on M8.
 
@@ -84,14 +85,15 @@ Placement in the chip
 The outline is 5:1 with its long edges north and south. The north edge faces the sequencer and the south edge faces
 the DAC array, with each channel's 17 flux pins under that channel. The abstract blocks M1 to M8 over the whole
 outline, so every pin is reached from outside the block. The pin placer chooses the exact positions along each edge,
-and they can move from one run to the next. The table gives the pin centres in run 015's ``pms.lef``.
+and they can move from one run to the next. The table gives the pin centres in run 017's ``pms.lef``, which are the
+same as in run 015.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge, layer
-     - position in run 015 (um)
+     - position in run 017 (um)
    * - ``clk_syn``, ``clk_seq``, ``clk_ring``
      - north, M5
      - x = 206.9 to 207.1
@@ -134,20 +136,20 @@ the ring. A copy takes a packet whose hop count has reached 0, so the copy that 
 addressed with hop count k - 1. The block's SDC gives ``ring_in`` and ``ring_out`` 4.5 ns outside each, which leaves
 5.2 ns inside on either side of the 10 ns cycle. Two copies connected directly do not fit that split (5.2 ns in one
 plus 5.2 ns in the next), so the chip must time the copy-to-copy ring paths with the copies' timing views. In run
-015's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 272 to 301 ps at the smallest load of the table (1.44 fF).
+017's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 271 to 302 ps at the smallest load of the table (1.44 fF).
 
 Clocks
 ------
 
 clk_syn and clk_seq must come from the same PLL with aligned rising edges. The block times every path between them at
 1 ns with both clock pins taken at the same instant, so any skew that the chip adds between the two pins comes
-straight off the crossing paths' margins. In run 015 (timing of the final database with its
-extracted parasitics and the functional SDC) the worst crossing kept +79.8 ps of setup at SS. Hold at FF is the
-tighter side and is not symmetric. A path from clk_seq to clk_syn kept +10.7 ps (into ``u_reset_ctrl/syn_reset``)
-and a path from clk_syn to clk_seq kept +19.0 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore
-deliver clk_syn to the block's pin no more than 10 ps after clk_seq, and clk_seq no more than 19 ps after clk_syn. clk_ring is asynchronous to both.
+straight off the crossing paths' margins. In run 017 (timing of the final database with its
+extracted parasitics and the functional SDC) the worst crossing kept +84.0 ps of setup at SS. Hold at FF is the
+tighter side and is not symmetric. A path from clk_seq to clk_syn kept +7.7 ps (into ``u_dispatch/start_phase[2]``)
+and a path from clk_syn to clk_seq kept +21.1 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore
+deliver clk_syn to the block's pin no more than 7 ps after clk_seq, and clk_seq no more than 21 ps after clk_syn. clk_ring is asynchronous to both.
 
-Inside the block the two clocks reach the registers of a crossing path within 34.1 ps of each other at SS and 29.9 ps
+Inside the block the two clocks reach the registers of a crossing path within 32.7 ps of each other at SS and 27.9 ps
 at FF (``make clock-report``, against the specification's 80 ps).
 
 Clock latency
@@ -155,7 +157,7 @@ Clock latency
 
 The specification limits the insertion delay from the block's clock pins to its registers and SRAM clock pins to 350
 ps at SS, so that the DAC array's capture clock can be matched to it. The table gives the range that the chip's clock
-plan must match, as latest rising arrivals on run 015's final database with its extracted parasitics and the
+plan must match, as latest rising arrivals on run 017's final database with its extracted parasitics and the
 functional SDC. The clock rows and the SRAM row are those of ``make clock-report``, whose clk_syn row includes the
 twelve SRAM clock pins. The derated columns apply the SDC's 5% late derate to cells and wires. The flux port registers
 are the 68 registers that drive ``flux_code`` and ``flux_valid``, measured on the same database with the same
@@ -164,44 +166,44 @@ parasitics and SDC.
 .. list-table::
    :header-rows: 1
 
-   * - sinks (ps, run 015)
+   * - sinks (ps, run 017)
      - SS
      - SS, 5% derate
      - FF
      - FF, 5% derate
    * - clk_syn, 7,928 pins, min / mean / max
-     - 246.5 / 273.7 / 312.6
-     - 258.9 / 287.4 / 328.2
-     - 148.0 / 167.3 / 211.8
-     - 155.4 / 175.7 / 222.4
+     - 247.7 / 274.5 / 312.9
+     - 260.1 / 288.2 / 328.5
+     - 147.7 / 167.8 / 211.8
+     - 155.0 / 176.2 / 222.3
    * - clk_seq, 188 pins, min / mean / max
-     - 259.4 / 264.4 / 268.1
-     - 272.3 / 277.6 / 281.5
-     - 144.1 / 148.7 / 152.0
-     - 151.3 / 156.1 / 159.6
+     - 259.6 / 264.3 / 267.5
+     - 272.6 / 277.5 / 280.9
+     - 144.3 / 148.5 / 151.3
+     - 151.5 / 155.9 / 158.9
    * - SRAM clock pins (clk_syn), 12 pins, min / max
-     - 266.7 / 278.8
-     - 280.1 / 292.7
-     - 158.2 / 167.3
-     - 166.1 / 175.7
+     - 267.8 / 279.0
+     - 281.2 / 293.0
+     - 158.8 / 168.6
+     - 166.7 / 177.1
    * - flux port registers (clk_syn), 68 pins, min / mean / max
-     - 248.0 / 275.0 / 280.8
-     - 260.4 / 288.7 / 294.9
-     - 150.1 / 168.9 / 176.4
-     - 157.6 / 177.3 / 185.3
+     - 249.2 / 275.7 / 282.4
+     - 261.6 / 289.5 / 296.5
+     - 150.7 / 169.3 / 178.1
+     - 158.3 / 177.8 / 187.0
    * - clk_ring, 246 pins, min / mean / max
-     - 109.7 / 115.7 / 135.6
-     - 115.2 / 121.4 / 142.3
-     - 65.1 / 69.7 / 83.4
-     - 68.3 / 73.2 / 87.6
+     - 110.0 / 115.6 / 135.5
+     - 115.5 / 121.3 / 142.3
+     - 65.5 / 69.6 / 83.4
+     - 68.7 / 73.1 / 87.6
 
-The largest insertion at SS with the derate is 328.2 ps on clk_syn and 281.5 ps on clk_seq, so both clocks meet the
-350 ps limit in run 015. The skew within clk_syn is 66.1 ps at SS and 63.8 ps at FF.
+The largest insertion at SS with the derate is 328.5 ps on clk_syn and 280.9 ps on clk_seq, so both clocks meet the
+350 ps limit in run 017. The skew within clk_syn is 65.2 ps at SS and 64.1 ps at FF.
 
 The flux outputs are budgeted from the mean clock arrival at their port registers (400 ps outside), so the DAC array's
 capture clock should follow the block's clk_syn pin by that mean. The channels differ: at SS without the derate their
-means are 277.6, 267.7, 279.6 and 275.0 ps for channels 0 to 3, and at FF 168.6, 163.4, 175.4 and 168.1 ps. The
-registers of channels 0, 2 and 3 lie within 7 ps of each other at SS, and those of channel 1 within 22 ps. The sign-off's port skew check found every port register within 24.4 ps of the mean.
+means are 278.2, 268.6, 281.5 and 274.6 ps for channels 0 to 3, and at FF 168.9, 163.8, 177.1 and 167.4 ps. The
+registers of channels 0, 2 and 3 lie within 7 ps of each other at SS, and those of channel 1 within 22 ps. The sign-off's port skew check found every port register within 24.0 ps of the mean.
 
 Resets
 ------
@@ -227,14 +229,14 @@ The supply pins are horizontal M8 straps, six for VDD and six for VSS, 1.6 um wi
 from x = 1.08 um to 409.27 um. They stop short of the east and west edges, so the straps of neighbouring copies do not
 touch, and the chip's grid reaches them from above.
 
-``make power-windows`` measured run 015's block at SS in two windows of the workload bench, with its simulated
+``make power-windows`` measured run 017's block at SS in two windows of the workload bench, with its simulated
 activity and the extracted parasitics. The standard cells are analysed in full, and the SRAM rows are estimates (see
 SRAM views).
 
 .. list-table::
    :header-rows: 1
 
-   * - power at SS (mW, run 015)
+   * - power at SS (mW, run 017)
      - full load, 9,788 to 11,776 ns
      - idle, 11,976 to 14,976 ns
    * - standard cells
@@ -253,7 +255,7 @@ SRAM views).
 The idle standard-cell power is 12.10% of full load, against the specification's 15%. The sign-off's own power analysis, averaged over the whole
 workload bench at SS, gives 43.6 mW for the block, 37.1 mW of it in the SRAMs (an estimate).
 
-The block's static drop in run 015 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
+The block's static drop in run 017 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
 on the M8 straps and the SRAMs at the specification's powers. The specification limits the drop to 2.5% per rail, and
 the chip's drop down to the straps adds to the block's. The chip's grid may therefore drop at most 1.77% (about
 11.2 mV at 0.63 V) to the straps of every copy.
@@ -263,7 +265,7 @@ Scan
 
 The block has sixteen scan chains, each within one clock domain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 ASAP7's scan flop has only an inverted output, so each flop inverts, and a bit shifted in comes out after L shift
-edges, inverted when the chain length L is odd. The lengths in run 015 were:
+edges, inverted when the chain length L is odd. The lengths in run 017 were:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,7 @@ clock gate, and keeps the three resets high. It drives ``clk_syn``, ``clk_seq`` 
 source, since the shift constraints (``pms_shift.sdc``) time the three domains as synchronous. They give every input
 and output 4.0 ns outside the block in the 10 ns cycle, counted from the mean clock arrival at the port registers. A
 full load of the longest chain takes 566 cycles (5.66 us). ``make scan-shift`` shifted a random pattern through all 16
-chains of run 015's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length
+chains of run 017's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length
 was given one too long. The specification has no capture mode, so capture at any speed has not been constrained or
 checked.
 
@@ -303,7 +305,7 @@ SRAM views
 The twelve SRAMs (``fakeram7_256x34``, ``fakeram_256x64`` and ``fakeram7_128x64``) have a typical Liberty view only,
 which serves every corner, and the kit has no layout for them, so ``pms.gds`` holds them as empty cells. The block's
 SDC gives them twice the derate of the logic (10%). Every figure that passes through a memory is therefore an
-estimate: setup and hold at the memories' pins (the thinnest in run 015, +4.4 ps of hold at FF into channel 0's sine
+estimate: setup and hold at the memories' pins (the thinnest in run 017, +4.8 ps of hold at FF into channel 0's sine
 memory), the arcs of ``pms_SS.lib`` and ``pms_FF.lib`` through them, and the power and IR drop above, which take the
 memories' power from that view and from the specification's 3.0 mW per envelope memory and 2.0 mW per other memory.
 The block's DRC and LVS took the memories as their LEF pins and checked nothing inside them. The clock latencies above
