@@ -166,8 +166,8 @@ this way on the routed block.
 The built trunk differs from this plan in three ways. The pin drives the centre buffer of the spine directly, without
 a root buffer. Each gate stands at the middle of its registers' span rather than at its region's centre, because the
 placer spreads channels 0 and 3 towards the middle of the block. The branches are balanced by pads on the global
-route's wires (see Clock trunk). The built clk_syn skew of about 66 ps is over this plan's 60 ps budget and within the
-specification's 80 ps.
+route's wires (see Clock trunk). The built clk_syn skew at SS, 65.2 ps in run 017 (68.4 ps with the derate), is over
+this plan's 60 ps budget and within the specification's 80 ps.
 
 The SRAM clock pins need the macros' 50 ps of hold at FF. Clocking them at their region's mean arrival rather than
 early keeps the skew budget, so the flops that drive SRAM inputs stay out of SLVT, and one or two hold buffers per
