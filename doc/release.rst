@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the pms hard macro is the block of run 018. One ``make signoff`` built it from an empty build folder
+in a fresh checkout at commit 2e34c2a and ended SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels,
+faults), with every project check on the routed block passing. ``signoff run signoff/pms.toml --release`` on the same
+build then ended SIGNOFF PASS as well. Run 018 repeated run 017, which built the same stage inputs at 583c26c and
+whose views and recorded figures were committed at 2e34c2a. Every database from global placement to the final one
+came out the same byte for byte, and so did every view but the GDS and the SPEF files, which differ only in their
+dates. The tag ``v1.2`` marks the commit that records the release.
+
+Against release 1.1 the design is unchanged: the RTL, the constraints, the outline and the pins are the same, and the
+LEF is identical. The layout differs in detail. The flow now puts OpenDB's free object numbers in one order after each
+stage, so a rebuild repeats the block, and the ECO runs its detailed route again when the router stops on a pin
+without access. Setup slack at SS went from +42.0 to +38.5 ps, hold at FF from +2.5 to +2.8 ps and at SS from +8.4 to
++3.7 ps, clk_syn insertion at SS from 328.2 to 328.5 ps with the derate, and clk_syn skew at SS from 69.4 to 68.4 ps,
+all within their limits.
+
+The deliverables are those of release 1.1, in the same places (see the table under Release 1.1).
+
+SHA-256 of the views that run 018 built:
+
+.. code-block:: text
+
+   dc0656b6c8aa0dee17f6246d421d7defa18e3306acec4c153cc5a2ad2299eab1  pms.gds
+   67d79511f277c1d667adb5d1801052520c0342561e984452369d199590243ff5  pms.v
+   bc499741b5a598ff096669d4ff208a390f866b5f60f1e684629e309359f279f8  pms_SS.spef
+   e2e7a6a757ae4ac3501f3ee8c146ffc2629b6ae7e61322c22fbdfbbb785a266f  pms_TT.spef
+   890cc8c168d7e09260e439f6022c6cdd7123e5177747f9e37898ecce495d346c  pms_FF.spef
+   a8b52b563165182bb2244c58d71ae4db80657e1c93801f43b393b4dd5c132af3  pms.lef
+   002bc5c404bfe7ef1db36a52795fd035468520d8439886fb3d524cdfb9859fea  pms_SS.lib
+   86454182fea5bab246c73273e837416b4ee4e5ecf9e0f4fca09b20cb6c037e60  pms_TT.lib
+   aa46899d8b7e9e06ebc826e727c795673f81fc5ab2342e65dbbdc262297e003f  pms_FF.lib
+
+The GDS and SPEF files carry their dates, so their checksums differ between builds of the same block. Nothing is open
+in the sign-off.
+The figures that depend on the SRAMs (their timing, hold at their inputs, their power and the IR drop) rest on
+typical-only views and on the specification's macro powers, so they are estimates. The views carry one
+clock-to-output arc per output, the latest, so hold at the chip read from the views is optimistic by the spread
+between the block's earliest and latest arrival at each output (see the views check). Hold inside the block keeps
++2.8 ps at FF and +3.7 ps at SS, little for the chip's own variation there.
+
 Release 1.1
 -----------
 
@@ -71,8 +113,8 @@ and the IR drop) rest on typical-only views and on the specification's macro pow
 carry one clock-to-output arc per output, the latest, so hold at the chip read from the views is optimistic by the
 spread between the block's earliest and latest arrival at each output (see the views check). Hold at FF keeps +2.5 ps
 inside the block, little for the chip's own variation there. The block was not built by one ``make`` invocation at
-one commit, and a fresh build of the release commit gives other detailed routes (run 016), so its views can differ
-from the released ones.
+one commit, and a fresh build of the release commit gives other detailed routes (run 016, with the cause found in
+run 017), so its views can differ from the released ones.
 
 Release 1.0
 -----------

@@ -199,3 +199,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,837
      - `017-free-numbers.rst`
+   * - 018
+     - 2e34c2a
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (79 min); **SIGNOFF PASS**, every project
+       check passed. Every database from global placement to the final one equals run 017's byte for byte. Release 1.2
+     - +38.5 (signoff slack)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,837
+     - `018-repeat.rst`
