@@ -8,8 +8,9 @@ ungated branches. The tree builder then adds one tree below each gate and each u
 above them alone. The trunk is written by ``flow/scripts/clock_trunk.tcl``, and the balancing pads and the SRAM pin
 buffers by ``flow/scripts/clock_balance.tcl``. This note describes the trunk as built in run 017 (``6_final.odb`` of
 that run with its ``6_final.spef``), so that the chip's clock can be matched to it. Run 017 replaced run 015, the block
-of release 1.1. Its trunk came out as in run 015, with every trunk cell in the same place, and its insertion figures
-per branch differ from run 015's by at most 2.1 ps and its skews by at most 2.5 ps.
+of release 1.1, and run 018, the block of release 1.2, repeated run 017 byte for byte. Run 017's trunk came out as in
+run 015, with every trunk cell in the same place, and its insertion figures per branch differ from run 015's by at most
+2.1 ps and its skews by at most 2.5 ps.
 
 Entry
 -----

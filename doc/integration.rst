@@ -5,11 +5,13 @@ The block is delivered as a hard macro, ``pms``, of 410.40 x 82.08 um, to be pla
 sequencer and the flux DAC array. Eight copies serve the chip's 32 couplers. These notes give what the chip team needs
 beyond the interface specification.
 
-Every figure below comes from run 017, the block whose views are committed. One ``make signoff`` built it from an
-empty build folder at commit 583c26c and ran the sign-off and the project's own checks on it. That sign-off failed only
-on ``rebuilt``, since the committed views were still those of run 015. Run 017's views were committed afterwards, and
-the sign-off on its build then ended with SIGNOFF PASS. The project's own checks on the routed block (scan shift,
-four-state simulation, clock report, block figures, power windows and views check) passed.
+Every figure below comes from run 017, the block whose views are committed. One ``make signoff`` built it from an empty
+build folder at commit 583c26c and ran the sign-off and the project's own checks on it. That sign-off failed only on
+``rebuilt``, since the committed views were still those of run 015. Run 017's views were committed afterwards (2e34c2a),
+and the sign-off on its build then ended with SIGNOFF PASS. Release 1.2 is run 018, one ``make signoff`` of commit
+2e34c2a from an empty build folder, which gave the same block byte for byte and ended SIGNOFF PASS. The project's own
+checks on the routed block (scan shift, four-state simulation, clock report, block figures, power windows and views
+check) passed.
 
 Views
 -----
