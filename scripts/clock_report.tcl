@@ -190,7 +190,8 @@ if {![info exists ::env(PMS_CORNER)]} {
     puts $file "# cell's output and a wire row the arrival at the input pins the wire ends on, except the pads row,"
     puts $file "# which is read at the head's input. Figures are the mean and maximum over the pins of that stage in"
     puts $file "# the branch, in ps. The budget column sums the plan's stage budgets at SS to the end of each stage"
-    puts $file "# (the plan, section Clock trunk and budgets)."
+    puts $file "# (the plan, section Clock trunk and budgets). The centre buffer drives the spine as the plan's root"
+    puts $file "# buffer would, so the root budget covers the clock pin, the drop and the centre buffer."
     set structure [dict get $measured(SS) structure]
     foreach branch [dict get $structure branches] {
         set stages [dict get $structure stages $branch]
@@ -320,12 +321,13 @@ if {![info exists ::env(PMS_CORNER)]} {
         set table [list "" $caption "The rise of the mean arrival over each stage, over the five gated branches (ps)." \
             "" ".. list-table::" "   :header-rows: 1" "" "   * - stage" \
             "     - budget at SS" "     - SS" "     - SS with the derate" "     - FF"]
-        foreach {group title} {root "port and root buffer" spine "spine to the gate input, pads included" \
+        # A stage that no gated branch has gets no row.
+        foreach {group title} {root "clock pin, drop and centre buffer" spine "spine, tap and pads to the gate input" \
                 gate "regional gate" tree "regional tree to the registers"} {
+            if {![dict exists $increments $group,SS,underated]} continue
             lappend table "   * - $title" "     - [dict get $budgets $group]"
             foreach {corner mode} {SS underated SS derated FF underated} {
-                set key $group,$corner,$mode
-                lappend table "     - [expr {[dict exists $increments $key] ? [span [dict get $increments $key]] : "none"}]"
+                lappend table "     - [span [dict get $increments $group,$corner,$mode]]"
             }
         }
         foreach clock $insertion_clocks {
@@ -530,8 +532,8 @@ foreach sink [clock_sinks [[$block findBTerm clk_syn] getNet] 1] {
     }
     if {$tap_index > 0} {
         lassign [lindex $path [expr {$tap_index - 1}]] centre centre_input centre_output
-        add_stage $branch 20 "drop" spine {} $centre_input
-        add_stage $branch 30 "centre buffer ([$centre getName])" spine $centre $centre_output
+        add_stage $branch 20 "drop" root {} $centre_input
+        add_stage $branch 30 "centre buffer ([$centre getName])" root $centre $centre_output
     }
     lassign [lindex $path $tap_index] tap tap_input tap_output
     add_stage $branch 40 "spine wire" spine {} $tap_input
