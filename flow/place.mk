@@ -6,10 +6,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-# PMS_PLACE_REGIONS=1 holds each channel's cells in its own region during
-# global placement. It is off: the placer diverged inside the regions and
-# gave up 76 ps of setup slack at placement (runs/009).
-PMS_PLACE_REGIONS ?= 0
+# Each channel's datapath is held in its own region during global placement
+# (runs/019). The density caps every region a little above a channel's own
+# area in its region (2,440 of 4,356 um2, 0.56), which leaves the placer's
+# routability inflation some room. PMS_PLACE_REGIONS=0 lets the placer pack
+# the core as in release 1.2.
+PMS_PLACE_REGIONS ?= 1
 ifeq ($(PMS_PLACE_REGIONS),1)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PMS_FLOW)/scripts/place_regions.tcl
 endif

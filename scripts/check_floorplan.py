@@ -19,6 +19,16 @@ TARGET_UTILISATION = 0.52
 UTILISATION_TOLERANCE = 0.04
 MACRO_ORIENTS = {"N", "FN", "FS", "S"}
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+# pin plan (flow/scripts/pins.tcl): M5 north and south, M4 west and east
+M5_TRACK_ORIGIN = 0.012
+M5_TRACK_STEP = 0.048
+PIN_DEPTH = 0.084
+BUS_PITCH = 0.240
+FLUX_PITCH = 0.960
+EDGE_PITCH = 0.960
+CLOCK_PITCH = 0.960
+RING_HEIGHT = 0.755
+PIN_TOLERANCE = 0.001
 SUPPLY_LAYER = "M8"
 
 
@@ -70,11 +80,18 @@ def read_def(path):
         for entry in section.group(1).split(";"):
             name = re.search(r"-\s+(\S+)", entry)
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             placed = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             use = re.search(r"\+\s+USE\s+(\S+)", entry)
             if name:
-                pins.append((name.group(1), layer.group(1) if layer else None,
-                             (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None,
+                location = None
+                if placed:
+                    x, y = int(placed.group(1)), int(placed.group(2))
+                    if shape:
+                        x0, y0, x1, y1 = (int(value) for value in shape.groups())
+                        x, y = x + (x0 + x1) / 2, y + (y0 + y1) / 2
+                    location = (x / units, y / units)
+                pins.append((name.group(1), layer.group(1) if layer else None, location,
                              use.group(1) if use else "SIGNAL"))
     return die, rows, components, pins
 
@@ -102,7 +119,53 @@ def regions(core_left, core_right, channel_count):
             left = spans["shared"][1]
         spans[channel] = (left, left + channel_sites * SITE_WIDTH)
         left = spans[channel][1]
+    if "shared" not in spans:
+        spans["shared"] = (left, left + shared_sites * SITE_WIDTH)
     return spans
+
+
+def on_track(value, origin, step):
+    return origin + round((value - origin) / step) * step
+
+
+def bits(base, count, first=0):
+    return [f"{base}[{bit}]" for bit in range(first, count)]
+
+
+def planned_pins(die, spans, channel_count):
+    """Pin name to (edge, layer, x, y) of the pin centre, as the pin plan places it."""
+    plan = {}
+
+    def bus(edge, first, pitch, names):
+        for index, name in enumerate(names):
+            position = first + index * pitch
+            if edge == "north":
+                plan[name] = (edge, "M5", position, die[3] - PIN_DEPTH / 2)
+            elif edge == "south":
+                plan[name] = (edge, "M5", position, die[1] + PIN_DEPTH / 2)
+            elif edge == "west":
+                plan[name] = (edge, "M4", die[0] + PIN_DEPTH / 2, position)
+            else:
+                plan[name] = (edge, "M4", die[2] - PIN_DEPTH / 2, position)
+
+    shared = spans["shared"]
+    middle = on_track((shared[0] + shared[1]) / 2, M5_TRACK_ORIGIN, M5_TRACK_STEP)
+    bus("north", middle - 3 * CLOCK_PITCH, CLOCK_PITCH,
+        ["rst_seq_n", "rst_syn_n", "clk_seq", "clk_syn", "clk_ring", "rst_ring_n"])
+    commands = bits("cmd_data", 72) + ["cmd_valid", "cmd_ready"]
+    bus("north", middle - 4 * CLOCK_PITCH - (len(commands) - 1) * BUS_PITCH, BUS_PITCH, commands)
+    bus("north", middle + 4 * CLOCK_PITCH, BUS_PITCH, ["vz_valid"] + bits("vz_data", 28) + ["vz_ready"])
+    for channel in range(channel_count):
+        span = spans[channel]
+        centre = on_track((span[0] + span[1]) / 2, M5_TRACK_ORIGIN, M5_TRACK_STEP)
+        bus("south", centre - 8 * FLUX_PITCH, FLUX_PITCH,
+            bits("flux_code", 16 * (channel + 1), 16 * channel) + [f"flux_valid[{channel}]"])
+    ring_first = on_track(die[1] + RING_HEIGHT * (die[3] - die[1]), M4_TRACK_ORIGIN, M4_TRACK_STEP)
+    bus("west", ring_first, EDGE_PITCH, bits("ring_in", 9))
+    bus("east", ring_first, EDGE_PITCH, bits("ring_out", 9))
+    scan = bits("scan_out", 16) + bits("scan_in", 16) + ["scan_en"]
+    bus("west", ring_first - len(scan) * EDGE_PITCH, EDGE_PITCH, scan)
+    return plan
 
 
 def pin_side(location, die, tolerance=0.5):
@@ -208,45 +271,37 @@ def check(args):
     if intruders > 5:
         failures.append(f"{intruders} cells in macro keep-outs in all")
 
-    # Pin sides
-    shared = spans.get("shared", (core[0], core[2]))
-    middle = (shared[0] + shared[1]) / 2
+    # Pins at the positions of the pin plan
+    channel_count = len([key for key in spans if key != "shared"])
+    plan = planned_pins(die, spans, channel_count)
     seen = set()
+    moved = 0
     for name, layer, location, use in pins:
         if use in ("POWER", "GROUND"):
             if layer != SUPPLY_LAYER:
                 failures.append(f"supply pin {name} on {layer}, not {SUPPLY_LAYER}")
             continue
+        name = name.replace("\\", "")
         if location is None:
             failures.append(f"pin {name} is not placed")
             continue
-        if layer not in SIGNAL_LAYERS:
-            failures.append(f"pin {name} on {layer}, outside {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[-1]}")
+        if name not in plan:
+            failures.append(f"pin {name} is not in the pin plan")
+            continue
+        seen.add(name)
+        edge, planned_layer, x, y = plan[name]
         side = pin_side(location, die)
-        base = re.sub(r"\[\d+\]$", "", name)
-        bit = re.search(r"\[(\d+)\]$", name)
-        if base in ("clk_syn", "clk_seq", "clk_ring"):
-            wanted, ok = "north, middle", side == "north" and abs(location[0] - middle) < 5.0
-        elif base.startswith("cmd_"):
-            wanted, ok = "north, west of the clocks", side == "north" and shared[0] <= location[0] < middle
-        elif base.startswith("vz_"):
-            wanted, ok = "north, east of the clocks", side == "north" and middle < location[0] <= shared[1]
-        elif base in ("flux_code", "flux_valid"):
-            channel = int(bit.group(1)) // (16 if base == "flux_code" else 1) if bit else -1
-            span = spans.get(channel, (0, 0))
-            wanted, ok = f"south, under channel {channel}", side == "south" and span[0] <= location[0] <= span[1]
-        elif base == "ring_out":
-            wanted, ok = "east", side == "east"
-        elif base == "ring_in" or base.startswith(("rst_", "scan_")):
-            wanted, ok = "west", side == "west"
-        else:
-            wanted, ok = "a known group", False
-        seen.add(base)
-        if not ok:
-            failures.append(f"pin {name} is {side} at {location[0]:.2f} {location[1]:.2f}, wanted {wanted}")
-    for group in ("clk_syn", "cmd_data", "vz_data", "flux_code", "ring_in", "ring_out", "scan_in", "rst_syn_n"):
-        if group not in seen:
-            failures.append(f"no placed pin of {group}")
+        if side != edge or layer != planned_layer \
+                or abs(location[0] - x) > PIN_TOLERANCE or abs(location[1] - y) > PIN_TOLERANCE:
+            moved += 1
+            if moved <= 10:
+                failures.append(f"pin {name} is {side} on {layer} at {location[0]:.3f} {location[1]:.3f}, "
+                                f"planned {edge} on {planned_layer} at {x:.3f} {y:.3f}")
+    if moved > 10:
+        failures.append(f"{moved} pins away from the pin plan in all")
+    missing = sorted(set(plan) - seen)
+    if missing:
+        failures.append(f"{len(missing)} planned pins not placed, such as {missing[0]}")
 
     # Routing layers in the flow settings
     if settings.get("MIN_ROUTING_LAYER") != SIGNAL_LAYERS[0] or settings.get("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1]:

@@ -7,7 +7,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 
 
-def write_def(path, sine_orient="FN", ring_in_x=0, coef_y=49950):
+def write_def(path, sine_orient="FN", ring_in_x=0, ring_in_y=55020, coef_y=49950):
     # One channel in a 5:1 die: three memories, a few cells and pins
     units = 1000
     die_width, die_height = 364500, 72900
@@ -22,7 +22,7 @@ def write_def(path, sine_orient="FN", ring_in_x=0, coef_y=49950):
     ]
     lines = [f"- {name} {master} + {status} ( {x} {y} ) {orient} ;" for name, master, status, x, y, orient in components]
     pins = [
-        f"- ring_in[0] + NET ring_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -10 -10 ) ( 10 10 ) + PLACED ( {ring_in_x} 36000 ) N ;",
+        f"- ring_in[0] + NET ring_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( 0 -12 ) ( 84 12 ) + PLACED ( {ring_in_x} {ring_in_y} ) N ;",
         "- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER + LAYER M8 ( 0 -800 ) ( 362000 800 ) + FIXED ( 1250 10000 ) N ;",
     ]
     with open(path, "w") as handle:
@@ -66,6 +66,15 @@ def test_missing_input_fails(tmp_path):
 def test_upright_macro_and_west_pin_pass_those_items(tmp_path):
     result = run_check(tmp_path)
     assert "is turned" not in result.stdout
+    assert "pin ring_in[0]" not in result.stdout
+
+
+def test_pin_one_track_off_its_plan_fails(tmp_path):
+    # ring_in[0] is planned at 75.5% of the die height on the M4 grid: 55.020 um here
+    result = run_check(tmp_path, ring_in_y=55068)
+    assert result.returncode == 1
+    assert "pin ring_in[0] is west on M4 at 0.042 55.068, planned west on M4 at 0.042 55.020" in result.stdout
+    result = run_check(tmp_path, ring_in_y=55020)
     assert "pin ring_in[0]" not in result.stdout
 
 

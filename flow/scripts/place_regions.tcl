@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] regions.tcl]
 
-# Each channel's cells are held in its own region under its memories, and
-# the shared logic takes the middle band. Left free, the placer packed the
+# Each channel's datapath is held in its own region under its memories, and
+# the shared logic takes the middle band. The channel's wake counter stays
+# free: it takes the command from the shared region and drives its gate's
+# enable, which has several hundred ps to spare. Left free, the placer packed the
 # channels towards the middle and stretched channel 0 and 3 over half the
 # core (runs/006).
 set halo 1.08
@@ -69,7 +71,7 @@ foreach region $region_names span $region_spans {
             }
             continue
         }
-        if {[string match "channel_slot\\\[$channel\\\].*" [string map {\\ {}} [$inst getName]]]} {
+        if {[string match "channel_slot\\\[$channel\\\].u_channel/*" [string map {\\ {}} [$inst getName]]]} {
             $group addInst $inst
             incr members
         }

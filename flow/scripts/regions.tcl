@@ -42,3 +42,7 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
     lappend region_spans [list $left $right]
     set left $right
 }
+if {"shared" ni $region_names} {
+    lappend region_names shared
+    lappend region_spans [list $left [expr {$left + $shared_sites * $site_width}]]
+}
