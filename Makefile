@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/pms.toml
 SIGNOFF_CORES := 8
 
 .PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
-  block-figures routed-checks handoff
+  gate-check gate-check-rtl block-figures routed-checks handoff
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
@@ -18,13 +18,15 @@ help:
 	@echo "make views      hand-off views from the routed database"
 	@echo "make clock-report  insertion, skew, gate enables and gated share per region"
 	@echo "make power-windows  idle and full-load power by region, and the idle share against full load"
+	@echo "make gate-check     each regional gate closed when idle and open for commands, routed netlist and mutants"
+	@echo "make gate-check-rtl the same on the RTL, with the mutants"
 	@echo "make signoff    every stage to GDS and the views, then the whole sign-off and the project's own checks"
-	@echo "make routed-checks  scan shift, four-state, clock report, block figures, power and views on the routed block"
+	@echo "make routed-checks  scan shift, four-state, clock report, gate check, block figures, power and views on the routed block"
 	@echo "make handoff    copy the hand-off reports of the routed block into handoff/"
 
 test: ci
 
-ci: model-test bench four-state ci-flow early check-placed
+ci: model-test bench four-state gate-check-rtl ci-flow early check-placed
 
 # reference model
 model-test:
@@ -54,6 +56,16 @@ four-state:
 	scripts/four_state.sh
 	scripts/four_state.sh --self-test
 
+# each regional gate closed in the workload's idle window and open for its
+# commands; the three gate mutants under tests/gate_mutants must fail
+gate-check:
+	scripts/gate_check.sh
+	scripts/gate_check.sh --self-test
+
+gate-check-rtl:
+	scripts/gate_check.sh --rtl
+	scripts/gate_check.sh --self-test
+
 # sign-off checks on the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -76,7 +88,7 @@ block-figures:
 	exit $$status
 
 # the project's own checks on the routed block
-ROUTED_CHECKS := scan-shift four-state clock-report block-figures power-windows views-check
+ROUTED_CHECKS := scan-shift four-state clock-report gate-check block-figures power-windows views-check
 routed-checks:
 	@status=0; for check in $(ROUTED_CHECKS); do \
 	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
