@@ -208,6 +208,21 @@ def pair_reports(pulses, reports):
             pulse["report"] = edge
 
 
+def reset_spans(resets):
+    """Times in ps at which any reset input is low, from time 0 when one starts low."""
+    spans = []
+    low_since = None
+    for time, levels in resets:
+        if "0" in levels and low_since is None:
+            low_since = time
+        elif "0" not in levels and low_since is not None:
+            spans.append((low_since, time))
+            low_since = None
+    if low_since is not None:
+        spans.append((low_since, float("inf")))
+    return spans
+
+
 def activity(commands, accesses, resets, period_ps, last_edge):
     """Intervals of clk_syn edges in which each region has work, from the specification's rules."""
     intervals = {region: [] for region in range(CHANNELS + 1)}
@@ -220,14 +235,10 @@ def activity(commands, accesses, resets, period_ps, last_edge):
         intervals[SHARED].append(span)
         for channel in access["channels"]:
             intervals[channel].append(span)
-    low_since = None
-    for time, levels in resets + [((last_edge + 1) * period_ps, "111")]:
-        if "0" in levels and low_since is None:
-            low_since = time
-        elif "0" not in levels and low_since is not None:
-            for region in intervals:
-                intervals[region].append((low_since // period_ps, -(-time // period_ps)))
-            low_since = None
+    for low, high in reset_spans(resets):
+        high = min(high, (last_edge + 1) * period_ps)
+        for region in intervals:
+            intervals[region].append((low // period_ps, -(-high // period_ps)))
     return intervals
 
 
@@ -246,13 +257,19 @@ def judge(log_path, gates, label):
     if idle_start not in edges or idle_end - 1 not in edges:
         fail(f"the log does not cover the idle window, edges {idle_start} to {idle_end}")
 
-    commands = decode_commands(log["commands"], log["resets"])
+    # Port transfers count only outside resets, because the outputs are not
+    # defined before a reset has acted (a netlist starts from random state).
+    in_reset = reset_spans(log["resets"])
+    transfers = {key: [(edge, word) for edge, word in log[key]
+                       if not any(low <= edge * period_ps <= high for low, high in in_reset)]
+                 for key in ("commands", "reports")}
+    commands = decode_commands(transfers["commands"], log["resets"])
     pulses = [command for command in commands if command["pulse"]]
-    pair_reports(pulses, log["reports"])
+    pair_reports(pulses, transfers["reports"])
     accesses = decode_packets(log["ring"], ring_period_ps)
     intervals = activity(commands, accesses, log["resets"], period_ps, max(edges))
-    print(f"{label}: {len(log['commands'])} commands accepted, {len(commands)} well-formed ({len(pulses)} pulses), "
-          f"{len(log['reports'])} report words, {len(accesses)} ring accesses taken; idle window edges "
+    print(f"{label}: {len(transfers['commands'])} commands accepted, {len(commands)} well-formed ({len(pulses)} pulses), "
+          f"{len(transfers['reports'])} report words, {len(accesses)} ring accesses taken; idle window edges "
           f"{idle_start} to {idle_end}")
 
     # The observation is read at both pins of every gate, and they must agree.
@@ -313,8 +330,9 @@ def judge(log_path, gates, label):
         if last_open is None:
             closing = "never open in the idle window"
         else:
-            closing = f"open at {idle_open} idle edges, the last {last_open - ended:+d} cycles from the end of its " \
-                      f"last activity" if ended is not None else f"open at {idle_open} idle edges with no activity"
+            closing = f"open at {idle_open} idle edges, the last at edge {last_open}"
+            if ended is not None:
+                closing += f" (its last activity ends at edge {ended})"
         print(f"{label}: {region_label(region)} ({name}): closed at {len(required) - len(open_edges)} of "
               f"{len(required)} idle edges past the {IDLE_SETTLE}-cycle limit, {closing}; {opens}")
         if len(required) < MIN_IDLE_EDGES:
