@@ -138,13 +138,7 @@ def decode_commands(commands, resets):
     accepted = []
     last_start = {}
     last_pulse = {}
-    seq_resets = [time for time, levels in resets if levels[1] == "0"]
     for edge, word in commands:
-        for time in seq_resets:
-            if time <= edge * 1000:
-                last_start.clear()
-                last_pulse.clear()
-        seq_resets = [time for time in seq_resets if time > edge * 1000]
         channel, opcode, delay = field(word, 0, 3), field(word, 3, 2), field(word, 5, 2)
         base, half, flat = field(word, 7, 10), field(word, 17, 11), field(word, 28, 12)
         if opcode > 1 or channel >= CHANNELS or delay == 3:
@@ -162,6 +156,12 @@ def decode_commands(commands, resets):
             last_pulse[channel] = start
         end = start + 2 * half + flat if pulse else start
         accepted.append({"edge": edge, "channel": channel, "pulse": pulse, "start": start, "end": end})
+
+    # A pulse to a channel that is playing ends the earlier pulse at its own start.
+    for channel in range(CHANNELS):
+        mine = [command for command in accepted if command["channel"] == channel and command["pulse"]]
+        for earlier, later in zip(mine, mine[1:]):
+            earlier["end"] = min(earlier["end"], later["start"])
     return accepted
 
 
@@ -244,7 +244,7 @@ def activity(commands, accesses, resets, period_ps, last_edge):
 
 # Judgement
 
-def judge(log_path, gates, label):
+def judge(log_path, gates, label, emit=print):
     log = read_log(log_path)
     edges = log["edges"]
     period_ps = log["period_ps"]
@@ -257,6 +257,12 @@ def judge(log_path, gates, label):
     if idle_start not in edges or idle_end - 1 not in edges:
         fail(f"the log does not cover the idle window, edges {idle_start} to {idle_end}")
 
+    # A reset after power-up abandons or cuts the work in flight, which these
+    # rules do not follow, so such a run is refused rather than judged.
+    spans = reset_spans(log["resets"])
+    if len(spans) != 1 or spans[0][0] != 0:
+        fail(f"resets other than the one at power-up in {log_path}: {spans}")
+
     # Port transfers count only outside resets, because the outputs are not
     # defined before a reset has acted (a netlist starts from random state).
     in_reset = reset_spans(log["resets"])
@@ -268,7 +274,7 @@ def judge(log_path, gates, label):
     pair_reports(pulses, transfers["reports"])
     accesses = decode_packets(log["ring"], ring_period_ps)
     intervals = activity(commands, accesses, log["resets"], period_ps, max(edges))
-    print(f"{label}: {len(transfers['commands'])} commands accepted, {len(commands)} well-formed ({len(pulses)} pulses), "
+    emit(f"{label}: {len(transfers['commands'])} commands accepted, {len(commands)} well-formed ({len(pulses)} pulses), "
           f"{len(transfers['reports'])} report words, {len(accesses)} ring accesses taken; idle window edges "
           f"{idle_start} to {idle_end}")
 
@@ -315,6 +321,7 @@ def judge(log_path, gates, label):
             opens = f"passes an edge between the last sample and the report for {len(pulses) - len(wanted)} of " \
                     f"{len(pulses)} pulses"
             missed = [f"the pulse accepted at edge {pulse['edge']} on channel {pulse['channel']}" for pulse in wanted]
+            judged = len(pulses)
         else:
             mine = [command for command in commands if command["channel"] == region]
             missed = []
@@ -324,6 +331,7 @@ def judge(log_path, gates, label):
                     if edge in edges and not edges[edge][1][region]:
                         missed.append(f"edge {edge} of the command accepted at edge {command['edge']}")
                         break
+            judged = len(mine)
             opens = f"open from the second edge after acceptance to the last for {len(mine) - len(missed)} of " \
                     f"{len(mine)} commands, {woken} of them from a closed gate"
 
@@ -333,20 +341,67 @@ def judge(log_path, gates, label):
             closing = f"open at {idle_open} idle edges, the last at edge {last_open}"
             if ended is not None:
                 closing += f" (its last activity ends at edge {ended})"
-        print(f"{label}: {region_label(region)} ({name}): closed at {len(required) - len(open_edges)} of "
+        emit(f"{label}: {region_label(region)} ({name}): closed at {len(required) - len(open_edges)} of "
               f"{len(required)} idle edges past the {IDLE_SETTLE}-cycle limit, {closing}; {opens}")
         if len(required) < MIN_IDLE_EDGES:
-            print(f"FAIL {label}: {region_label(region)} gate: only {len(required)} idle-window edges past the "
+            emit(f"FAIL {label}: {region_label(region)} gate: only {len(required)} idle-window edges past the "
                   f"settling limit, fewer than {MIN_IDLE_EDGES}, so no idle window was reached")
             status = 1
         if open_edges:
-            print(f"FAIL {label}: {region_label(region)} gate {name} open at {len(open_edges)} of {len(required)} "
+            emit(f"FAIL {label}: {region_label(region)} gate {name} open at {len(open_edges)} of {len(required)} "
                   f"idle edges where it must be closed, first at edge {open_edges[0]}, {since(open_edges[0])}")
             status = 1
         if missed:
-            print(f"FAIL {label}: {region_label(region)} gate {name} closed for {len(missed)} commands, first "
-                  f"{missed[0]}")
+            emit(f"FAIL {label}: {region_label(region)} gate {name} closed where it must be open, for "
+                 f"{len(missed)} of {judged} commands, first at {missed[0]}")
             status = 1
+    return status
+
+
+def edited_log(log_path, out_path, region, first, last):
+    """A copy of the log with one gate held closed from edge first to edge last."""
+    lines = []
+    for line in Path(log_path).read_text(errors="replace").splitlines():
+        fields = line.split()
+        if fields and fields[0] == "G" and len(fields) == 4 and first <= int(fields[1]) <= last:
+            bits = [list(fields[2]), list(fields[3])]
+            for vector in bits:
+                vector[CHANNELS - region] = "0"
+            line = f"G {fields[1]} {''.join(bits[0])} {''.join(bits[1])}"
+        lines.append(line)
+    Path(out_path).write_text("\n".join(lines) + "\n")
+
+
+def self_test_open(log_path, gates, folder):
+    """The open rules must fail on this run's log with one wake and one report window taken away."""
+    log = read_log(log_path)
+    in_reset = reset_spans(log["resets"])
+    commands = decode_commands([(edge, word) for edge, word in log["commands"]
+                                if not any(low <= edge * log["period_ps"] <= high for low, high in in_reset)],
+                               log["resets"])
+    if not commands:
+        fail("self-test: no command to take a wake from")
+    first = commands[0]
+    pulse = [command for command in commands if command["pulse"]][-1]
+    last_edge = max(log["edges"])
+    cases = [(first["channel"], first["edge"] + 2, first["edge"] + 2, f"{region_label(first['channel'])} gate .* closed where"),
+             (SHARED, pulse["end"] - 1, last_edge, "the shared region gate .* closed where")]
+    Path(folder).mkdir(parents=True, exist_ok=True)
+    status = 0
+    for index, (region, low, high, expected) in enumerate(cases):
+        path = Path(folder, f"open_{index}.log")
+        edited_log(log_path, path, region, low, high)
+        output = []
+        result = judge(path, gates, "self-test", emit=output.append)
+        text = "\n".join(output)
+        found = re.search(rf"^FAIL self-test: {expected}.*$", text, re.M)
+        if result == 0 or not found:
+            print(f"FAIL self-test: {region_label(region)} held closed from edge {low} to {high} did not fail the "
+                  f"open rule")
+            status = 1
+        else:
+            print(f"self-test: {region_label(region)} held closed from edge {low} to {high} fails: "
+                  f"{found.group(0).removeprefix('FAIL self-test: ')}")
     return status
 
 
@@ -362,6 +417,7 @@ def main():
     check.add_argument("log")
     check.add_argument("--netlist-query")
     check.add_argument("--label", default="gate-check")
+    check.add_argument("--self-test", metavar="FOLDER", help="then edit the log so that each open rule must fail")
     arguments = parser.parse_args()
 
     gates = gate_list(arguments.rtl_query, arguments.netlist_query)
@@ -372,6 +428,8 @@ def main():
         return 0
     status = judge(arguments.log, gates, arguments.label)
     print(f"{arguments.label}: {'PASS' if status == 0 else 'FAIL'}")
+    if status == 0 and arguments.self_test:
+        status = self_test_open(arguments.log, gates, arguments.self_test)
     return status
 
 

@@ -122,6 +122,8 @@ build() {
 }
 
 # Runs the workload in $1 and judges its log; the judge's status is returned.
+# With --self-test the judge then holds one wake and one report window of the
+# same log closed, and the open rules must fail on each.
 simulate() {
   local dir=$1 label=$2
   shift 2
@@ -154,7 +156,7 @@ if [[ $mode == rtl ]]; then
   rm "$dir/gate_pins.new"
   mapfile -t sources < <(rtl_sources .)
   build "$dir" "${sources[@]}"
-  simulate "$dir" "gate-check rtl" "$dir/query.log" || { echo "gate-check rtl: FAIL"; exit 1; }
+  simulate "$dir" "gate-check rtl" "$dir/query.log" --self-test "$dir/self-test" || { echo "gate-check rtl: FAIL"; exit 1; }
   exit 0
 fi
 
@@ -189,7 +191,7 @@ if [[ $mode == netlist ]]; then
   [[ ${#library[@]} -gt 1 ]] || fail "no ASAP7 cells in $netlist"
   build "$dir" "$netlist" "${memories[@]}" "${library[@]}"
   simulate "$dir" "gate-check netlist" "$dir/query_rtl.log" --netlist-query "$dir/query_netlist.log" \
-    || { echo "gate-check netlist: FAIL"; exit 1; }
+    --self-test "$dir/self-test" || { echo "gate-check netlist: FAIL"; exit 1; }
   exit 0
 fi
 
