@@ -13,8 +13,8 @@ module gate_tb;
   logic [GATES-1:0] gated;
   `include "gate_pins.svh"
 
-  int unsigned gated_edges [GATES];
-  int unsigned edges_seen [GATES];
+  int unsigned gated_edges [GATES] = '{default: 0};
+  int unsigned edges_seen [GATES] = '{default: 0};
   logic [GATES-1:0] enable_at_edge;
   int edge_number;
 
@@ -28,7 +28,6 @@ module gate_tb;
   end
 
   for (genvar g = 0; g < GATES; g++) begin : count
-    initial gated_edges[g] = 0;
     always @(posedge gated[g])
       gated_edges[g] = gated_edges[g] + 1;
   end
