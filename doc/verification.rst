@@ -68,28 +68,38 @@ logic. Five survive, and each was examined:
    * - mutant
      - effect
      - why no port behaviour shows it
+     - caught by
    * - ``dispatch`` ``seq_reset_last`` inverted
      - the report-drop strobe of a clk_seq reset is held through the reset
      - no command can be accepted and no report written during that reset, so the longer drop has nothing to drop
+     - nothing, since no behaviour changes
    * - ``registers`` ``decode_error`` term stuck at 0
      - the bridge acknowledges one state early
      - the ring node reads the answer about 40 ns after its request and the access takes about 10 ns, so at the
        specified clock ratio the early acknowledge never changes what it reads
+     - nothing, since no behaviour changes
    * - ``channel`` ``table_active`` inverted in ``busy``
      - the channel's gate stays open longer
      - power only
+     - ``make gate-check``: channel 1's gate open in the idle window
    * - ``clock_wake`` ``enable`` stuck at 1
      - a regional gate never closes
      - power only
+     - ``make gate-check``: channel 3's gate open in the idle window
    * - ``clock_wake`` counter compare inverted
      - the shared gate closes late
      - power only
+     - ``make gate-check``: the shared gate open in the idle window
 
-The three power-only mutants are a weakness of the bench as a test of clock gating. The bench may not reach inside
-the design, and no port shows a gate that stays open, so no bench run can catch them. The idle-power check
-(``make power-windows``) measures the gates' effect, but only as a figure against the 15% limit, so a gate that closes
-late or not at all in one region can still pass it. Coverage reaches 99.1% of lines and 98.6% of branches and runs in
-CI with the bench and the mutants.
+The bench may not reach inside the design, and no port shows a gate that stays open, so no bench run can catch the
+three power-only mutants. The idle-power check (``make power-windows``) measures the gates' effect only as one figure
+against the 15% limit, so a gate that closes late or not at all in one region can still pass it. The gate check
+(``make gate-check``, see `Checks on the layout`_) watches each regional gate in the workload run and catches all
+three. Each is kept as a patch in ``tests/gate_mutants/``, in the exact form of signoff's draw: the inverted
+``table_active`` in channel 1 alone, the stuck ``enable`` in channel 3's wake register alone and the inverted compare
+in the shared region's counter alone. In the workload the inverted compare keeps the shared gate open at every edge
+after the reset, so it does more than close late. Coverage reaches 99.1% of lines and 98.6% of branches and runs
+in CI with the bench and the mutants.
 
 Checks on the layout
 --------------------
@@ -119,6 +129,10 @@ sign-off. Each fails when it can't run, and each has been seen to fail on a bad 
    * - idle against full-load standard-cell power, by region
      - ``make power-windows``
      - the two windows swapped; a report without its shared row
+   * - each regional gate closed in the idle window and open for commands
+     - ``make gate-check`` (Verilator, routed netlist; ``make gate-check-rtl`` on the RTL, in CI)
+     - the three power-only mutants, each patched into a copy of the RTL; one wake and one report window held closed in
+       the run's own log
    * - hand-off LEF and Liberty read and timed at the chip level, against the block's own port timing
      - ``make views-check``
      - one clock-to-output arc 2% slower; a LEF without one pin
@@ -129,6 +143,97 @@ sign-off. Each fails when it can't run, and each has been seen to fail on a bad 
 The clock report judges insertion delay at SS with the specification's 5% late derate on the clock path and prints the
 figure without it beside, judges skew without the derate at SS and FF, and reads the gate enable slack with the
 derates. Its limits are the specification's targets.
+
+Regional gate check
+~~~~~~~~~~~~~~~~~~~
+
+The gate check runs the bench's workload (``test=workload``) under a top of its own, ``tb/gate_tb.sv``, which logs the
+ENA and GCLK pins of the five regional gates at every clk_syn edge together with every transfer at the command,
+virtual-Z and ring ports and the reset inputs. The gates are found by a Yosys query for ICG cells, in the elaborated RTL
+and in the netlist, and the two must list the same five instances (``channel_slot[c].u_gate.u_icg`` and
+``u_gate_shared.u_icg``, with ``/`` for the last separator in the netlist). A gate is open at an edge when its GCLK
+rises there. ENA and GCLK must agree at every edge, so a fault in the observation itself also fails.
+
+A region's activity is worked out from the ports alone, by the interface specification's rules, and never from the
+design's wake logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - activity
+   * - channel c
+     - every well-formed command of channel c, from its accepting edge T to its last cycle (s0 + n for a pulse of n
+       samples, s0 for a frame step); every ring table access and settings write to channel c or to channel 0xf,
+       from the packet's first byte until byte 12 leaves ``ring_out`` 16 clk_ring cycles after it arrived
+   * - shared
+     - every ring access that the block takes, over the same span; every well-formed command from T until the second
+       word of its report leaves the virtual-Z port (s0 for a frame step)
+   * - every region
+     - the power-up reset, while any reset input is low
+
+The malformed rules in the Commands section of the interface specification decide which commands are well-formed, and
+a pulse to a playing channel ends the earlier pulse at its own start. Transfers during the power-up reset are not
+counted, because the outputs of a netlist are not defined before its reset has acted. From these the check judges three
+rules:
+
+- Closed: in the workload's idle window, a gate passes no clock edge more than 64 clk_syn cycles after the end of its
+  region's last activity. The specification gives no drain time of its own, and 64 cycles is its bound for
+  ``flux_code`` to reach the idle code after a change, after which a drained channel's clocks stop. The plan closes a
+  gate once the pipeline has drained and ``flux_code`` holds the idle code.
+- Open for a command: a channel's gate passes every edge from T + 2 to the command's last cycle. The plan fixes the
+  wake at one cycle, with the wake register set at C1 and the first gated edge at C2.
+- Open for a report: the shared gate passes at least one edge between the edge of a pulse's last sample and the
+  departure of its report's second word, because the report FIFO is written on the shared gate.
+
+At least 1,000 idle-window edges must be judged for each gate, so a workload that never reaches a settled idle window
+fails, as do a missing netlist, simulator or gate, an unreadable log line and a bench run without BENCH PASS.
+
+On the release 1.2 block (run 018, its ``6_final.v``) and on the RTL, the check gives the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - idle edges judged, closed
+     - open in the idle window
+     - commands kept open, woken from closed
+   * - channel 0
+     - 3,000, 3,000
+     - never
+     - 125 of 125, 1
+   * - channel 1
+     - 2,655, 2,655
+     - 34 edges, for the ``BIAS`` write
+     - 125 of 125, 1
+   * - channel 2
+     - 3,000, 3,000
+     - never
+     - 125 of 125, 1
+   * - channel 3
+     - 3,000, 3,000
+     - never
+     - 125 of 125, 1
+   * - shared
+     - 2,265, 2,265
+     - 136 edges, for the four ring accesses
+     - an edge for each of 500 reports
+
+The gates of the routed netlist opened and closed at the same edges as the RTL's at every edge after the first, where
+the netlist's random start shows all gates open before the reset acts. After its last pulse each channel gate passed
+33 more edges and then closed, well inside the 64 allowed, and the first command to each channel found its gate closed
+at T and T + 1 and open from T + 2. Each mutant fails on the closed rule for its own region, open at every judged idle
+edge. ``make gate-check-rtl`` takes about 50 s from an empty build folder, nearly all of it the four Verilator builds of
+the RTL and its mutant copies, and ``make gate-check`` about 3 minutes, of which the netlist build is 2.5 minutes and
+its run 1 s.
+
+The check has limits. In the workload only the first command to each channel finds its gate closed, so the one-cycle
+wake is seen four times. A gate is never required to open for a ring access, only to close after one, and the closed
+rule allows 64 cycles where the gates of run 018 need 33, so a gate that closes up to 31 cycles later still passes. Frame
+steps, pulses cut by the next one and ``vz_ready`` stalls are covered by the rules but do not occur in the workload. A
+reset after power-up abandons work in a way that the rules do not follow, so a log with one is refused as a failure.
+The open rules are not broken by any of the mutants, so after every passing run the check holds one wake and one report
+window of the same log closed and must fail on both.
 
 Known gaps
 ----------

@@ -109,6 +109,7 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
     make routed-checks  # scan shift, four-state, clock report, block figures, power and views check
     make clock-report   # insertion with and without the derate, skew, gate enables, gated share, latency by stage
     make power-windows  # idle and full-load power by region, and the idle share
+    make gate-check  # each regional gate closed when idle and open for commands, routed netlist and mutants
     make views-check    # the LEF and Liberty read and timed at the chip level, against the block's own timing
     make scan-shift  # a pattern through every scan chain (Verilator)
     make four-state  # no control output unknown after any reset (Icarus)
