@@ -86,52 +86,90 @@ Placement in the chip
 
 The outline is 5:1 with its long edges north and south. The north edge faces the sequencer and the south edge faces
 the DAC array, with each channel's 17 flux pins under that channel. The abstract blocks M1 to M8 over the whole
-outline, so every pin is reached from outside the block. The pin placer chooses the exact positions along each edge,
-and they can move from one run to the next. The table gives the pin centres in run 017's ``pms.lef``, which are the
-same as in run 015.
+outline, so every pin is reached from outside the block.
+
+The pins are the interface that the chip plans against, so their positions are fixed. ``flow/scripts/pins.tcl``
+computes each position from the outline and the regions and places the pin there, and the CI floorplan check
+(``scripts/check_floorplan.py``) fails when any pin of the placed database is off its planned position by more than
+1 nm. Every pin is the kit's smallest shape on its layer, 0.024 um wide and 0.084 um deep from the die edge, centred on
+a routing track: M5 on the north and south edges, M4 on the west and east edges. The table gives the pin centres as
+placed, with the die's lower left corner at (0, 0). A bus runs in bit order from its first pin at the pitch given,
+west to east on the north and south edges and south to north on the west and east edges.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge, layer
-     - position in run 017 (um)
-   * - ``clk_syn``, ``clk_seq``, ``clk_ring``
+     - first pin at (um)
+     - pitch (um)
+     - last pin at (um)
+   * - ``cmd_data[0]`` to ``cmd_data[71]``, ``cmd_valid``, ``cmd_ready``
      - north, M5
-     - x = 206.9 to 207.1
-   * - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - x = 183.804
+     - 0.240
+     - x = 201.324
+   * - ``rst_seq_n``, ``rst_syn_n``, ``clk_seq``, ``clk_syn``, ``clk_ring``, ``rst_ring_n``
      - north, M5
-     - x = 181.4 to 201.8
-   * - ``vz_valid``, ``vz_data``, ``vz_ready``
+     - x = 202.284
+     - 0.960
+     - x = 207.084
+   * - ``vz_valid``, ``vz_data[0]`` to ``vz_data[27]``, ``vz_ready``
      - north, M5
-     - x = 207.8 to 224.0
-   * - ``flux_code``, ``flux_valid`` of channels 0 to 3
+     - x = 209.004
+     - 0.240
+     - x = 215.964
+   * - channel 0: ``flux_code[0]`` to ``flux_code[15]``, ``flux_valid[0]``
      - south, M5
-     - x = 89.3 to 90.8, 148.0 to 162.6, 245.2 to 319.4, 319.5 to 335.8
-   * - ``ring_in``
+     - x = 38.316
+     - 0.960
+     - x = 53.676
+   * - channel 1: ``flux_code[16]`` to ``flux_code[31]``, ``flux_valid[1]``
+     - south, M5
+     - x = 128.124
+     - 0.960
+     - x = 143.484
+   * - channel 2: ``flux_code[32]`` to ``flux_code[47]``, ``flux_valid[2]``
+     - south, M5
+     - x = 266.892
+     - 0.960
+     - x = 282.252
+   * - channel 3: ``flux_code[48]`` to ``flux_code[63]``, ``flux_valid[3]``
+     - south, M5
+     - x = 356.700
+     - 0.960
+     - x = 372.060
+   * - ``scan_out[0]`` to ``scan_out[15]``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``
      - west, M4
-     - y = 67.0 to 77.3
-   * - ``rst_syn_n``, ``rst_seq_n``, ``rst_ring_n``, ``scan_en``
+     - y = 30.300
+     - 0.960
+     - y = 61.020
+   * - ``ring_in[0]`` to ``ring_in[8]``
      - west, M4
-     - y = 52.7 to 64.4
-   * - ``scan_in``
-     - west, M4
-     - y = 79.8 to 81.2
-   * - ``scan_out``
-     - west, M4
-     - y = 1.1 to 3.2
-   * - ``ring_out``
+     - y = 61.980
+     - 0.960
+     - y = 69.660
+   * - ``ring_out[0]`` to ``ring_out[8]``
      - east, M4
-     - y = 62.2 to 64.1
+     - y = 61.980
+     - 0.960
+     - y = 69.660
 
-The eight copies are placed R0 in a row from west to east, 3,283.2 um of strip without the gaps between them. The ring
-runs through them in that order, from each copy's ``ring_out`` on its east edge to the next copy's ``ring_in`` on its
-west edge. A copy mirrored about its vertical axis would have its ring input on the east edge, so every copy keeps R0.
+North and south pins are centred 0.042 um inside the die edge (y = 82.038 and 0.042 um), west and east pins likewise
+(x = 0.042 and 410.358 um). ``clk_syn`` stands at the M5 track nearest the middle of the shared region, and each
+channel's ninth flux pin (``flux_code[16c + 8]``) at the M5 track nearest the middle of its region (x = 45.996,
+135.804, 274.572 and 364.380 um), which is where the DAC array's inputs for that channel should sit.
 
-The copies cannot abut. ``ring_out`` does not face the next copy's ``ring_in`` (y = 62.2 to 64.1 um against 67.0 to
-77.3 um), and an abutting neighbour would cover the resets and the scan pins on the west edge. The chip must leave a
-vertical routing channel between neighbours for the 9 ring wires and the 36 reset and scan pins of the copy to the
-east. Its width is set by the chip's routing.
+The eight copies are placed R0 in a row from west to east. The ring runs through them in that order, from each copy's
+``ring_out`` on its east edge to the next copy's ``ring_in`` on its west edge. ``ring_out[i]`` stands at exactly the
+height and layer of ``ring_in[i]``, so the ring between two neighbours is nine straight M4 wires across the gap. A copy
+mirrored about its vertical axis would have its ring input on the east edge, so every copy keeps R0.
+
+The resets sit on the north edge beside the clocks, so the only pins that the chip must reach in the gap between two
+copies are the 33 scan pins on the west edge of the copy to the east (y = 30.300 to 61.020 um). The chip brings each of
+them down the gap on a vertical track and onto its M4 pin. With one M5 track for each scan pin and one of clearance
+beside each copy's blockage, the gap must be at least 35 M5 tracks wide, 1.68 um. We plan the strip with a gap of
+1.728 um (32 placement sites), which puts the copies at a pitch of 412.128 um and makes the strip 3,295.3 um long.
 
 Every copy forwards every ring byte with a latency of 16 ``clk_ring`` cycles, so the eight copies add 128 cycles to
 the ring. A copy takes a packet whose hop count has reached 0, so the copy that a packet meets k-th along the ring is

@@ -215,9 +215,12 @@ reach them only by vias straight up from each pin, which collide at its 144 nm p
 script therefore moves each memory down by rows until its pins are on the tracks, which puts the coefficient memories
 1.08 um below the edge.
 
-Pins: the clocks at the middle of the north edge, ``cmd_*`` and ``vz_*`` on the north edge either side of them, each
-channel's ``flux_*`` on the south edge under its output stage, ``ring_in`` on the west edge, ``ring_out`` on the east
-edge, resets and scan on the west edge.
+Pins: the clocks at the middle of the north edge with the resets beside them, ``cmd_*`` and ``vz_*`` on the north
+edge either side of them, each channel's ``flux_*`` on the south edge centred under its region, ``ring_in`` on the west
+edge and ``ring_out`` on the east edge at the same heights, and scan on the west edge below the ring. Every pin has a
+fixed position, computed from the outline and the regions (the integration notes give the table). The resets moved
+from the west edge to the north one because a neighbouring copy must be reached across the gap for every pin on the
+west edge, and the ring pins face each other so that copies join by straight wires.
 
 Power grid: M1 and M2 followpins, M5 vertical straps crossing the SRAMs' M4 supply rails, M6 horizontal and M7 vertical
 straps, and the block's supply pins on M8 horizontal straps. Signal routing uses M2 to M7.
