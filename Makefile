@@ -119,7 +119,8 @@ handoff:
 	  $(BUILD)/handoff/clock/clock_stages.txt $(HANDOFF)/clock/
 	cp $(BUILD)/handoff/power/power_full.txt $(BUILD)/handoff/power/power_idle.txt $(HANDOFF)/power/
 	cp $(BUILD)/views/check/summary.txt $(HANDOFF)/views/views_check.txt
-	cp $(BUILD)/views/pms.lef $(BUILD)/views/pms_SS.lib $(BUILD)/views/pms_FF.lib $(BUILD)/views/pms_TT.lib views/
+	cp $(BUILD)/views/pms.lef $(foreach corner,SS FF TT,$(BUILD)/views/pms_$(corner).lib $(BUILD)/views/pms_$(corner)_early.lib) \
+	  views/
 
 -include flow/flow.mk
 -include flow/views.mk

@@ -4,8 +4,11 @@ VIEWS_DIR := $(abspath $(BUILD)/views)
 VIEWS_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS FF TT
 
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pms_$(corner).lib)
+VIEWS_EARLY_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pms_$(corner)_early.lib)
+
 .PHONY: views views-check
-views: $(VIEWS_DIR)/pms.gds $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pms_$(corner).lib)
+views: $(VIEWS_DIR)/pms.gds $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS)
 	cp constraints/pms_func.sdc constraints/pms_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
@@ -14,14 +17,22 @@ $(VIEWS_DIR)/pms.gds: $(FLOW_RESULTS)/6_final.gds
 	cp $< $@
 
 # The Liberty and LEF get a first line naming their generator, so that the
-# copies committed in views/ equal the built ones byte for byte.
-$(VIEWS_DIR)/pms_%.lib: $(VIEWS_ODB) flow/scripts/views.tcl flow/scripts/corner_liberty.tcl constraints/pms_func.sdc
+# copies committed in views/ equal the built ones byte for byte. One session
+# writes a corner's late and early views.
+$(VIEWS_LIBS): $(VIEWS_DIR)/pms_%.lib: $(VIEWS_ODB) flow/scripts/views.tcl flow/scripts/corner_liberty.tcl \
+  constraints/pms_func.sdc
 	@mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/pms_$*_early.lib
 	PMS_CORNER=$* PMS_VIEWS=$(VIEWS_DIR) PMS_ODB=$(VIEWS_ODB) PMS_SDC=$(abspath constraints/pms_func.sdc) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	  || { rm -f $@ $(VIEWS_DIR)/pms_$*_early.lib; tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/views_$*.log
 	sed -i '1i /* Written by make views (flow/scripts/views.tcl, write_timing_model at $*) */' $@
+	sed -i '1i /* Written by make views (flow/scripts/views.tcl, early view at $*) */' $(VIEWS_DIR)/pms_$*_early.lib
 	$(if $(filter SS,$*),sed -i '1i # Written by make views (flow/scripts/views.tcl, write_abstract_lef)' $(VIEWS_DIR)/pms.lef)
+
+$(VIEWS_EARLY_LIBS): $(VIEWS_DIR)/pms_%_early.lib: $(VIEWS_DIR)/pms_%.lib
+	@test -f $@ || { echo "FAIL no $@: remove $< and run make views again"; exit 1; }
 
 # The views read and timed at the chip level, each corner against the block's
 # own port timing. The self-test slows one clock-to-output arc and drops one
