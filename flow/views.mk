@@ -35,8 +35,9 @@ $(VIEWS_EARLY_LIBS): $(VIEWS_DIR)/pms_%_early.lib: $(VIEWS_DIR)/pms_%.lib
 	@test -f $@ || { echo "FAIL no $@: remove $< and run make views again"; exit 1; }
 
 # The views read and timed at the chip level, each corner against the block's
-# own port timing. The self-test slows one clock-to-output arc and drops one
-# LEF pin, and each copy must fail for that reason.
+# own port timing. The self-test slows one clock-to-output arc, puts the late
+# arcs of one output into the early view and drops one LEF pin, and each copy
+# must fail for that reason.
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_CHECK_THREADS := 4
 VIEWS_CHECK_RUN = openroad -no_init -no_splash -exit -threads $(VIEWS_CHECK_THREADS) scripts/views_check.tcl
@@ -63,9 +64,12 @@ views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/block_$(corner).tx
 	done; \
 	mkdir -p $(VIEWS_CHECK)/self_test; \
 	$(PYTHON) scripts/views_fault.py liberty $(VIEWS_DIR)/pms_SS.lib $(VIEWS_CHECK)/self_test/pms_SS.lib --pin cmd_ready \
+	  && $(PYTHON) scripts/views_fault.py early $(VIEWS_DIR)/pms_SS_early.lib $(VIEWS_CHECK)/self_test/pms_SS_early.lib \
+	    --late $(VIEWS_DIR)/pms_SS.lib --pin cmd_ready \
 	  && $(PYTHON) scripts/views_fault.py lef $(VIEWS_DIR)/pms.lef $(VIEWS_CHECK)/self_test/pms.lef --pin 'ring_in[3]' \
 	  || { echo "FAIL views-check self-test: the faulty views could not be written"; exit 1; }; \
 	for fault in "liberty:PMS_LIBERTY=$(VIEWS_CHECK)/self_test/pms_SS.lib:FAIL output cmd_ready from clk_seq (rise)" \
+	  "early:PMS_LIBERTY_EARLY=$(VIEWS_CHECK)/self_test/pms_SS_early.lib:FAIL output_min cmd_ready from clk_seq (rise)" \
 	  "lef:PMS_LEF=$(VIEWS_CHECK)/self_test/pms.lef:FAIL LEF has no pin ring_in[3]"; do \
 	  IFS=: read kind setting expected <<< "$$fault"; \
 	  if env $$setting PMS_CORNER=SS PMS_VIEWS=$(VIEWS_DIR) PMS_FIGURES=$(VIEWS_CHECK)/block_SS.txt \

@@ -48,8 +48,8 @@ set lines [list \
     [format "die %.3f %.3f" [expr {[$die dx] / double($microns)}] [expr {[$die dy] / double($microns)}]]]
 
 # Clock to output
-# The latest arrival of each output edge from each launching clock edge, less
-# that edge's time. The earliest is kept too, since the view has only one arc.
+# The latest and the earliest arrival of each output edge from each launching
+# clock edge, less that edge's time, for the late and the early view.
 foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach side {max min} {

@@ -1,13 +1,15 @@
 # The hand-off views of pms read and timed at the chip level, at one corner
 #
 #   PMS_CORNER=SS PMS_VIEWS=build/views PMS_FIGURES=block_SS.txt PMS_OUT=build/views/check \
-#     [PMS_LEF=pms.lef] [PMS_LIBERTY=pms_SS.lib] openroad -no_init -no_splash -exit scripts/views_check.tcl
+#     [PMS_LEF=pms.lef] [PMS_LIBERTY=pms_SS.lib] [PMS_LIBERTY_EARLY=pms_SS_early.lib] \
+#     openroad -no_init -no_splash -exit scripts/views_check.tcl
 #
 # A wrapper instantiates the macro once with every port on a top-level port,
 # under the block's own SDC without derates and uncertainty, as the views were
-# written. Every arc of the view must agree with the block's figures
+# written. The late view is read for max and the early view for min, as the
+# chip reads them. Every arc must agree with the block's figures
 # (scripts/views_block.tcl) within 1 ps or 1% of the figure, whichever is
-# larger.
+# larger: the latest arrival at each output under max, the earliest under min.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(PMS_CORNER)
@@ -15,6 +17,7 @@ set views $::env(PMS_VIEWS)
 set out $::env(PMS_OUT)
 set lef_file [expr {[info exists ::env(PMS_LEF)] ? $::env(PMS_LEF) : "$views/pms.lef"}]
 set liberty_file [expr {[info exists ::env(PMS_LIBERTY)] ? $::env(PMS_LIBERTY) : "$views/pms_$corner.lib"}]
+set early_file [expr {[info exists ::env(PMS_LIBERTY_EARLY)] ? $::env(PMS_LIBERTY_EARLY) : "$views/pms_${corner}_early.lib"}]
 set sdc_file [expr {[info exists ::env(PMS_SDC)] ? $::env(PMS_SDC) : "$root/constraints/pms_func.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
@@ -33,11 +36,11 @@ proc ps {seconds} {
     return [sta::time_sta_ui $seconds]
 }
 
-foreach file [list $views/pms.v $lef_file $liberty_file $::env(PMS_FIGURES)] {
+foreach file [list $views/pms.v $lef_file $liberty_file $early_file $::env(PMS_FIGURES)] {
     if {![file exists $file]} { fail "no file $file" }
 }
 file mkdir $out
-puts "Views check at $corner: [file tail $lef_file], [file tail $liberty_file], [file tail $sdc_file]"
+puts "Views check at $corner: [file tail $lef_file], [file tail $liberty_file], [file tail $early_file], [file tail $sdc_file]"
 
 # Ports of the netlist
 # The port declarations follow the module header; the first wire ends them.
@@ -151,9 +154,15 @@ puts "LEF: macro pms [join $size { x }] um, $pin_count of [dict size $ports] sig
 # Timing view
 source $root/flow/scripts/corner_liberty.tcl
 read_corner_liberty $corner
-if {[catch {read_liberty $liberty_file} message]} { fail "[file tail $liberty_file] does not read: $message" }
+if {[catch {read_liberty -max $liberty_file} message]} { fail "[file tail $liberty_file] does not read: $message" }
+if {[catch {read_liberty -min $early_file} message]} { fail "[file tail $early_file] does not read: $message" }
+foreach {file name} [list $liberty_file pms_$corner $early_file pms_${corner}_early] {
+    set library [sta::find_liberty $name]
+    if {$library eq "NULL" || [$library find_liberty_cell pms] eq "NULL"} {
+        fail "[file tail $file] has no library $name with a cell pms"
+    }
+}
 set cell [sta::find_liberty_cell pms]
-if {$cell eq "NULL"} { fail "[file tail $liberty_file] has no cell pms" }
 set extra_pins {}
 foreach port [$cell find_liberty_ports_matching * 0 0] {
     set name [get_name $port]
@@ -268,13 +277,13 @@ foreach port [all_inputs -no_clocks] {
 set tolerance_ps 1.0
 set tolerance_share 0.01
 set table [open $out/arcs_$corner.txt w]
-puts $table "# Written by make views-check (scripts/views_check.tcl): [file tail $liberty_file] against [file tail $::env(PMS_FIGURES)], ps"
+puts $table "# Written by make views-check (scripts/views_check.tcl): [file tail $liberty_file] and [file tail $early_file]\
+    against [file tail $::env(PMS_FIGURES)], ps"
 puts $table [format "%-10s %-16s %-9s %-5s %10s %10s %10s" kind port clock edge view block difference]
-set compared {output 0 setup 0 hold 0}
+set compared {output 0 output_min 0 setup 0 hold 0}
 set largest {0.0 ""}
 dict for {key block_value} $block_figures {
     lassign $key kind name clock rf
-    if {$kind eq "output_min"} continue
     if {![dict exists $view_figures $key]} {
         miss "the view has no $kind arc for $name from $clock ($rf); the block has [format %.3f $block_value] ps"
         puts $table [format "%-10s %-16s %-9s %-5s %10s %10.3f %10s" $kind $name $clock $rf - $block_value missing]
@@ -291,18 +300,20 @@ dict for {key block_value} $block_figures {
 }
 dict for {key view_value} $view_figures {
     lassign $key kind name clock rf
-    if {$kind ne "output_min" && ![dict exists $block_figures $key]} {
+    if {![dict exists $block_figures $key]} {
         miss [format "the view has a %s arc for %s from %s (%s), %.3f ps, which the block does not time" $kind $name $clock $rf $view_value]
     }
 }
 close $table
 
-# The view has one clock-to-output arc, which the chip also uses for hold.
+# How far the early arcs lie below the late ones, which is what hold at the
+# chip would lose with the late view alone
 set early {0.0 ""}
-dict for {key block_value} $block_figures {
+dict for {key view_value} $view_figures {
     lassign $key kind name clock rf
-    if {$kind ne "output_min" || ![dict exists $view_figures $key]} continue
-    set gap [expr {[dict get $view_figures $key] - $block_value}]
+    set late_key [list output $name $clock $rf]
+    if {$kind ne "output_min" || ![dict exists $view_figures $late_key]} continue
+    set gap [expr {[dict get $view_figures $late_key] - $view_value}]
     if {$gap > [lindex $early 0]} { set early [list $gap "$name $rf"] }
 }
 
@@ -334,10 +345,11 @@ set summary [open $out/summary_$corner.txt w]
 puts $summary "Views check at $corner: [expr {$failures ? "FAIL, $failures problems (see check_$corner.log)" : "PASS"}]"
 puts $summary "  LEF [file tail $lef_file]: [join $size { x }] um against the routed die [join $expected_die { x }] um;\
     $pin_count of [dict size $ports] netlist ports as pins; [join [dict values $supplies] {; }]"
-puts $summary [format "  Liberty %s against the block within %.1f ps or %.0f%%: %d clock-to-output, %d setup and %d hold figures;\
-    largest difference %.3f ps (%s)" [file tail $liberty_file] $tolerance_ps [expr {100 * $tolerance_share}] \
-    [dict get $compared output] [dict get $compared setup] [dict get $compared hold] {*}$largest]
-puts $summary [format "  the one clock-to-output arc is up to %.1f ps later than the block's earliest arrival (%s)" {*}$early]
+puts $summary [format "  Liberty %s and %s against the block within %.1f ps or %.0f%%: %d latest and %d earliest\
+    clock-to-output, %d setup and %d hold figures; largest difference %.3f ps (%s)" [file tail $liberty_file] \
+    [file tail $early_file] $tolerance_ps [expr {100 * $tolerance_share}] [dict get $compared output] \
+    [dict get $compared output_min] [dict get $compared setup] [dict get $compared hold] {*}$largest]
+puts $summary [format "  the early clock-to-output arcs lie up to %.1f ps below the late ones (%s)" {*}$early]
 puts $summary "  ports without an arc in the block and the view: [join $untimed {, }]"
 puts $summary "  Liberty pins that are no netlist port: [expr {[llength $extra_pins] ? [join $extra_pins {, }] : "none"}]"
 puts $summary "  slack by interface, block against wrapper (ps); the block's budgets start at its registers'\
