@@ -48,38 +48,69 @@ Liberty files of run 017 are also committed under ``views/``.
 The timing views are written from the functional SDC without its driving cells, derates and uncertainty, and with no
 source latency, so their arcs are the block's own delays from its pins. The chip applies its own drivers and margins.
 
-Each output has one clock-to-output arc, and it is the latest of the block's paths to that pin. A chip-level hold check
-on an output that uses the view is therefore optimistic by the spread between the block's earliest and latest
-arrival at that pin. ``make views-check`` reports that spread.
+Each corner has a late and an early timing view of the same cell. The late view (``pms_SS.lib``, ``pms_FF.lib``,
+``pms_TT.lib``) is the model as ``write_timing_model`` writes it, and each of its clock-to-output arcs carries the
+latest of the block's paths to that pin. That tool gives no earliest arrival, so ``make views`` writes the early view
+(``pms_SS_early.lib``, ``pms_FF_early.lib``, ``pms_TT_early.lib``) in the same session. It is a copy of the late view
+in which each clock-to-output delay table is lowered by the block's spread between its latest and earliest arrival at
+that pin, for that launching clock and output edge, timed at the same load. Its setup, hold and clock tree arcs are
+those of the late view. The chip reads the late view for setup and the early view for hold. In OpenSTA that is
 
-``make views-check`` places the macro alone in a wrapper at each corner, under the block's SDC without derates and
-uncertainty, and requires every clock-to-output, setup and hold figure of the Liberty view to agree with the block's
-own timing within 1 ps or 1% of the figure, whichever is larger. On run 017's views it passed at all three corners. Its
-self-test failed, as it should, on a Liberty view with one arc changed and on a LEF view with one pin removed.
+.. code-block:: tcl
+
+   read_liberty -max pms_FF.lib
+   read_liberty -min pms_FF_early.lib
+
+and a flow with delay corners takes them as the late and the early library of the corner. In the views check on the
+release 1.2 database (run 018), OpenSTA times a rising ``cmd_ready`` at FF 234.40 ps after ``clk_seq`` under min and
+249.24 ps after it under max. A chip that reads only the late view gets the latest arrival for hold. Before the early
+views, the views check of run 018 found that optimistic by up to 30.3 ps at SS and 14.9 ps at FF against the block's
+earliest arrival, both on ``cmd_ready``.
+
+We use two files because OpenSTA cannot take the early arcs as a second timing group in one file. It matches the timing
+groups of a cell by their pins, role and conditions when it links the library to a corner, so the second of two
+``rising_edge`` groups from the same clock gets the first group's tables and is never used. The setup and hold arcs at
+the inputs needed no change. ``write_timing_model`` already forms setup from the latest data path to each register and
+hold from the earliest, keeping the largest requirement of each, and the views check finds both within 0.001 ps of the
+block's own. The early view keeps the late view's transition tables, since an output's min slew lies at most 1.07 ps
+below its max slew at SS (0.48 ps at FF).
+
+``make views-check`` places the macro alone in a wrapper at each corner, reads both views as above under the block's
+SDC without derates and uncertainty, and requires every figure of the views to agree with the block's own timing
+within 1 ps or 1% of the figure, whichever is larger. It compares the latest arrival at each output under max and the
+earliest under min, and the setup and hold at each input. It also reports how far the early arcs lie below the late
+ones. On the views built from the release 1.2 database (run 018) it passed at all three corners. Its self-test failed,
+as it should, on a late view with one arc slowed, on an early view whose ``cmd_ready`` arcs were replaced by the late
+ones (29.9 ps apart at SS) and on a LEF view with one pin removed.
 
 .. list-table::
    :header-rows: 1
 
-   * - views check (run 017)
+   * - views check, from the release 1.2 database (run 018)
      - SS
      - FF
      - TT
-   * - figures compared (clock-to-output, setup, hold)
-     - 244, 204, 198
-     - 244, 204, 198
-     - 244, 204, 198
-   * - largest difference (ps, ``flux_valid[1]`` rise)
+   * - figures compared (latest and earliest clock-to-output, setup, hold)
+     - 244, 244, 204, 198
+     - 244, 244, 204, 198
+     - 244, 244, 204, 198
+   * - largest difference, latest arrival (ps, ``flux_valid[1]`` rise)
      - -2.55
      - -2.12
      - -2.32
-   * - clock-to-output arc later than the earliest arrival, at most (ps, ``cmd_ready``)
+   * - largest difference, earliest arrival (ps, ``flux_valid[1]`` rise)
+     - -2.50
+     - -2.09
+     - -2.25
+   * - early arcs below the late ones, at most (ps, ``cmd_ready``)
      - 30.3
-     - 14.9
-     - 20.4
+     - 15.1
+     - 20.8
 
-Chip-level hold on outputs from the view is therefore optimistic by up to 14.9 ps at FF. The check also reports that
-``scan_en`` and ``vz_data[2]`` have no timing arc in either the block or the view, and that the LEF has all 229 netlist
-ports as pins with both supplies on M8.
+A negative difference means that the view is earlier than the block. Nowhere is an early arc more than 0.02 ps later
+than the block's earliest arrival (SS, ``cmd_ready`` fall), so at the SDC's output load, hold at the chip read from the
+early views is not optimistic beyond that. The check also reports that ``scan_en`` and ``vz_data[2]`` have no timing
+arc in either the block or the views, and that the LEF has all 229 netlist ports as pins with both supplies on M8.
 
 Placement in the chip
 ---------------------
