@@ -96,6 +96,7 @@ set file [open $views/pms_$corner.lib]
 set late_lines [split [read $file] \n]
 close $file
 set early_lines {}
+set tables 0
 set moved 0
 set largest {0.0 ""}
 lassign {"" "" "" ""} pin_name related timing_type table
@@ -104,7 +105,9 @@ foreach text $late_lines {
     if {[regexp {^\s*timing\(\) \{$} $text]} { lassign {"" "" ""} related timing_type table }
     regexp {^\s*related_pin : "([^"]+)";$} $text -> related
     regexp {^\s*timing_type : (\w+);$} $text -> timing_type
-    regexp {^\s*(\w+)\(\w+\) \{$} $text -> table
+    if {[regexp {^\s*(\w+)\(\w+\) \{$} $text -> table] && $timing_type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+        incr tables
+    }
     if {[regexp {^library \(pms_\w+\) \{$} $text]} { set text "library (pms_${corner}_early) \{" }
 
     if {$timing_type eq "rising_edge" && $table in {cell_rise cell_fall}
@@ -122,7 +125,7 @@ foreach text $late_lines {
     }
     lappend early_lines $text
 }
-if {!$moved} { views_fail "no clock-to-output table in pms_$corner.lib" }
+if {!$tables || $moved != $tables} { views_fail "$moved of $tables clock-to-output tables of pms_$corner.lib lowered" }
 set file [open $views/pms_${corner}_early.lib w]
 puts -nonewline $file [join $early_lines \n]
 close $file
