@@ -202,6 +202,11 @@ them down the gap on a vertical track and onto its M4 pin. With one M5 track for
 beside each copy's blockage, the gap must be at least 35 M5 tracks wide, 1.68 um. We plan the strip with a gap of
 1.728 um (32 placement sites), which puts the copies at a pitch of 412.128 um and makes the strip 3,295.3 um long.
 
+The pins sit on the kit's M4 and M5 tracks relative to the block's origin, so a copy's origin must fall on those
+tracks in the chip as well as on the placement grid: x at a multiple of 0.432 um (the 0.054 um site and the 0.048 um
+track pitch) and y at a multiple of 2.16 um (the 0.27 um row and the 0.048 um track pitch). The copy pitch of
+412.128 um keeps every copy on that grid once the first one is.
+
 Every copy forwards every ring byte with a latency of 16 ``clk_ring`` cycles, so the eight copies add 128 cycles to
 the ring. A copy takes a packet whose hop count has reached 0, so the copy that a packet meets k-th along the ring is
 addressed with hop count k - 1. The block's SDC gives ``ring_in`` and ``ring_out`` 4.5 ns outside each, which leaves

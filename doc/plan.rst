@@ -123,9 +123,10 @@ clk_syn is in reset every regional gate is forced open, so the synchronous reset
 
 Five regional gates sit on the clk_syn trunk, one per channel and one shared. A channel's gate opens for a command, a
 table access or a settings write, and closes once the pipeline has drained and ``flux_code`` holds the idle code. Each
-gate's enable comes straight from its wake register, which sits on the ungated branch beside the gate and is loaded a
-cycle ahead. That path loses the difference between leaf and gate latency (about 200 ps) and still has 500 ps or more to
-spare, so nothing but that register may drive an enable. Ungated clk_syn flops are the phase accumulators, the wake
+gate's enable comes straight from its wake register, which sits on the ungated branch and is loaded a cycle ahead. The
+wake register is placed freely between the command intake and its gate (see Floorplan), and ``make clock-report``
+checks the enable's setup and hold at every gate. That path loses the difference between leaf and gate latency
+(about 200 ps) and still has 500 ps or more to spare, so nothing but that register may drive an enable. Ungated clk_syn flops are the phase accumulators, the wake
 registers, the dispatch capture registers and the clk_syn half of the ring bridge, about 2% of the clk_syn flops
 against the limit of 15%.
 
@@ -204,10 +205,10 @@ The plan had assumed 8,100 um2 of cells and an outline of about 365 x 73 um; the
 The regions run west to east: channel 0, channel 1, shared, channel 2, channel 3. The shared region is 12% of the
 width (48.98 um) and sits under the clock and command pins, leaving 89.80 um for each channel. A channel's memories
 take 53.2 um of it, with two pin channels of 5.4 um. A channel's three SRAMs
-stand against the north edge of its region. All their signal pins are on one short side (west at R0, on horizontal M4),
+stand against the north edge of its region. All their signal pins are on one long side (west at R0, on horizontal M4),
 so the macros stay R0 or MY and are paired so that two pin edges face across one vertical routing channel of at least
-5 um that opens into the logic band. The channel's datapath fills the band under its SRAMs, about 31 um high, and the
-column beside them, and flows south to its own flux pins.
+5 um that opens into the logic band. The channel's datapath fills the band under its SRAMs, about 37.8 um high
+(57.2 um under the coefficient memory), and the column beside them, and flows south to its own flux pins.
 
 The memories' pins are M4 squares at multiples of 48 nm from their origin, so a memory must also sit where its pins
 fall on the M4 tracks. Against the north edge the coefficient memory's pins fell half a track off, and the router could
@@ -280,8 +281,8 @@ and one held report per channel is enough.
 Scan
 ----
 
-Sixteen scan chains of about 800 flops each, every chain within one clock domain and none ending on a synchroniser's
-first stage. ASAP7's scan flop SDFHx1 has only an inverted output, so the chains invert. Synthesis maps flops to DFFHQN
+Sixteen scan chains, every chain within one clock domain: fourteen of 565 or 566 flops on clk_syn, one of 188 on
+clk_seq and one of 246 on clk_ring (8,350 flops in run 017), none ending on a synchroniser's first stage. ASAP7's scan flop SDFHx1 has only an inverted output, so the chains invert. Synthesis maps flops to DFFHQN
 (DFFHQx4 is not used) and an odb script swaps them for their scan twins after the floorplan, then stitches them by
 location after placement. The regional gates take their test enable from ``scan_en``. The scan ports stand in the RTL
 with ``scan_out`` tied low until the chains are stitched.

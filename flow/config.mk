@@ -25,7 +25,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(PMS_MACROS),$(PLATFORM_DIR)/lib/NLDM/
 # floorplan can find the synchronisers, the bridge registers and each channel
 # by instance name.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for the clock trunk and the regional trees only, and every
+# SLVT cell is on the don't-use list (flow/flow.mk), so synthesis and repair
+# map to LVT and RVT as before.
+export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # -noabc drops only the generic abc -fast at the end of Yosys's synth script.

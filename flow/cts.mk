@@ -3,7 +3,11 @@
 # The trunk is built by script, and the tree builder adds only the regional
 # trees below it.
 export PRE_CTS_TCL = $(PMS_FLOW)/scripts/clock_trunk.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The clock cells are SLVT. With each channel's registers spread over its
+# own region, the gates moved out to the region centres, and in LVT the
+# longer spine put clk_syn insertion at 350.7 ps on the tree's estimate,
+# against 297.4 ps in SLVT (runs/019).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 
 # Port budgets follow the built tree, so timing repair runs after the SDC
 # is read again.

@@ -11,8 +11,8 @@ FLOW_ROUTE_THREADS := 12
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
-# DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. SLVT serves the clock trees only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
   "DONT_USE_CELLS=$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)

@@ -153,7 +153,7 @@ puts "clock_balance: $stripped pads of the earlier balance taken out"
 # higher up, and an early one gets pads ahead of its buffer, until it is
 # within the tolerance of its region's mean register arrival. On a leaf net
 # the pins came out up to 70 ps late.
-set memory_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set memory_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set memory_pins {}
 set memory_feeds {}
 set memory_registers {}

@@ -8,10 +8,10 @@ global memory_clock_nets clock_tree_roots
 set_wire_rc -clock -layer M5
 
 set database [ord::get_db]
-set centre_master [$database findMaster BUFx24_ASAP7_75t_L]
-set spine_master [$database findMaster BUFx12f_ASAP7_75t_L]
-set free_master [$database findMaster BUFx4f_ASAP7_75t_L]
-set gate_master [$database findMaster ICGx4_ASAP7_75t_L]
+set centre_master [$database findMaster BUFx24_ASAP7_75t_SL]
+set spine_master [$database findMaster BUFx12f_ASAP7_75t_SL]
+set free_master [$database findMaster BUFx4f_ASAP7_75t_SL]
+set gate_master [$database findMaster ICGx4_ASAP7_75t_SL]
 
 proc to_dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -180,5 +180,7 @@ foreach region $region_names {
     puts "clock_trunk: $region, [expr {[llength [$gated getITerms]] - 1}] registers behind the gate, $count ungated"
 }
 lappend clock_tree_roots clk_seq clk_ring
+# SLVT is on the don't-use list for everything but the clock trees.
+unset_dont_use [get_lib_cells */BUFx12f_ASAP7_75t_SL]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
     -clk_nets [join $clock_tree_roots " "]]
