@@ -138,3 +138,65 @@ routed netlists, each from three random starting states and from all ones.
      - medium
      - The half length is 11 bits wide (the former reserved bit), 1 to 1,024; 0 is malformed.
      - bench ``test=review_cases``
+
+Pin plan and channel regions
+----------------------------
+
+The fixed pin plan and the channel placement regions changed the floorplan after the first review, and the changed
+parts were reviewed in the same way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The plan did not describe the regions. It still said that each gate stands away from its region's centre
+       because the placer spreads channels 0 and 3 towards the middle, that the wake register sits beside its gate,
+       and it left open which region the ring's registers and the wake counters belong to.
+     - medium
+     - The plan's floorplan section describes the regions, their members and what stays free (the wake counters, the
+       gates, the shared logic, the ring's registers and every buffer), and the trunk paragraph gives the gates as
+       built. The enable from a wake counter in the shared region to its gate is checked at every gate.
+     - runs/019 (placement figures), ``make clock-report`` (gate enable slack)
+   * - PR-2
+     - The core is 408.186 um wide, one site less than the die less two 1.08 um margins (408.24 um), so the east
+       margin is 1.134 um and the pin plan's middles sit 25 nm west of the die's.
+     - low
+     - None. The core is the one that ``flow/floorplan.mk`` sets, the pin plan computes from it, and the pin table is
+       the interface. Moving the core now would move three pin groups by one track.
+     - CI floorplan check (every pin at its planned position)
+   * - PR-3
+     - The logic band under the memories was given as about 31 um high, a figure from the first outline. It is
+       79.92 - 42.0 = 37.9 um (37.8 um on the row grid).
+     - low
+     - Corrected in the plan.
+     - the plan
+   * - PR-4
+     - The memories' pins were said to lie on a short side. They lie on the 42.0 um (and 21.6 um) side, the long one.
+     - low
+     - Corrected in the plan.
+     - the plan
+   * - PR-5
+     - The plan gave sixteen chains of about 800 flops (12,800), against 8,350 scan flops in the block.
+     - low
+     - The plan gives the chains as built: fourteen of 565 or 566 on clk_syn, 188 on clk_seq, 246 on clk_ring.
+     - ``make scan-shift``
+   * - PR-6
+     - The flux outputs are budgeted from a mean arrival, and the integration notes did not say whether it is one
+       mean for the whole clock or one per channel, while the channels' own means differ by up to 12.9 ps.
+     - low
+     - The integration notes say that the SDC counts the 400 ps from clk_syn's mean arrival over all its registers,
+       one figure for all four channels, and give each channel's own mean beside it.
+     - sign-off timing (port budgets), integration notes
+   * - PR-7
+     - Nothing told the chip that a copy's origin must fall on the M4 and M5 tracks. A copy at x = 0.054 um is on the
+       placement grid but puts every M5 pin 6 nm off the chip's tracks.
+     - low
+     - The integration notes require x origins at multiples of 0.432 um and y origins at multiples of 2.16 um.
+     - integration notes
+

@@ -210,6 +210,14 @@ so the macros stay R0 or MY and are paired so that two pin edges face across one
 5 um that opens into the logic band. The channel's datapath fills the band under its SRAMs, about 37.8 um high
 (57.2 um under the coefficient memory), and the column beside them, and flows south to its own flux pins.
 
+During global placement each channel's datapath (the cells of its ``u_channel``) is held in a placement region of
+its own, the channel's strip less its memories and their 1.08 um halos. The wake counters, the gates, the shared
+logic, the ring's registers and every buffer join no region, and the placer keeps them out of the channel regions,
+so the shared logic fills the shared strip and each wake counter sits there beside the command intake, which feeds
+it. The regions are taken off after global placement, so that legalisation, the clock tree and repair place their
+cells freely. The placement density of 0.62 caps each region a little above the channel's own use of it (0.56).
+Without the regions the placer packed the channels towards the middle of the core (runs/006, runs/019).
+
 The memories' pins are M4 squares at multiples of 48 nm from their origin, so a memory must also sit where its pins
 fall on the M4 tracks. Against the north edge the coefficient memory's pins fell half a track off, and the router could
 reach them only by vias straight up from each pin, which collide at its 144 nm pin pitch (runs/007). The floorplan

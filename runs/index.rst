@@ -210,3 +210,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,837
      - `018-repeat.rst`
+   * - 019
+     - 2371be9
+     - detailed route, stopped: placement with the channels in their regions (five variants at placement before it),
+       then clk_syn insertion over the limit on the tree's estimate (350.7 ps); SLVT clock cells tried on its placement
+     - +129.1 (placement, ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - `019-channel-regions.rst`
