@@ -9,7 +9,7 @@ SIGNOFF_CORES := 8
   gate-check gate-check-rtl block-figures routed-checks handoff
 
 help:
-	@echo "make test       what CI runs: model tests, bench and mutants, flow through global placement, early sign-off"
+	@echo "make test       what CI runs: model tests, bench and mutants, gate check, flow through global placement, early sign-off"
 	@echo "make bench      signoff's lock, design and bench checks on the RTL"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make cts        clock trunk, regional trees and timing repair"

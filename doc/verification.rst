@@ -133,9 +133,11 @@ sign-off. Each fails when it can't run, and each has been seen to fail on a bad 
      - ``make gate-check`` (Verilator, routed netlist; ``make gate-check-rtl`` on the RTL, in CI)
      - the three power-only mutants, each patched into a copy of the RTL; one wake and one report window held closed in
        the run's own log
-   * - hand-off LEF and Liberty read and timed at the chip level, against the block's own port timing
+   * - hand-off LEF and the late and early Liberty views read and timed at the chip level, against the block's own
+       port timing
      - ``make views-check``
-     - one clock-to-output arc 2% slower; a LEF without one pin
+     - one clock-to-output arc 2% slower; an early view that carries the late arcs of one output; a LEF without one
+       pin
    * - floorplan, pins and scan against the plan
      - ``make check-placed``, in CI
      - ``tests/test_check_floorplan.py``

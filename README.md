@@ -99,14 +99,14 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
 ## Use
 
     make test        # what CI runs: model tests, bench, coverage and mutants, four-state simulation,
-                     # flow through global placement, early sign-off, floorplan check
+                     # gate check on the RTL, flow through global placement, early sign-off, floorplan check
     make bench       # signoff's lock, design, bench, coverage and mutants checks on the RTL
     make place       # synthesis, floorplan and placement
     make cts route gds  # clock tree, routing with the ECO stage, final database and GDS
     make views       # hand-off views from the routed database (build/views/)
     make signoff     # every stage to GDS and the views, the whole sign-off, and beside it the routed checks,
                      # the worst paths and the pictures
-    make routed-checks  # scan shift, four-state, clock report, block figures, power and views check
+    make routed-checks  # scan shift, four-state, clock report, block figures, power, views and gate checks
     make clock-report   # insertion with and without the derate, skew, gate enables, gated share, latency by stage
     make power-windows  # idle and full-load power by region, and the idle share
     make gate-check  # each regional gate closed when idle and open for commands, routed netlist and mutants
@@ -119,7 +119,7 @@ as installed with the flow, Python 3.11 with pytest, and GNU make.
     make handoff     # copy the hand-off reports and views of the routed block into handoff/ and views/
 
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
-inputs changes. CI takes about 30 minutes on this machine, most of it synthesis and global placement.
+inputs changes. CI takes about 15 minutes on this machine, most of it synthesis and global placement.
 
 One `make signoff` from an empty build folder takes about 83 minutes on this machine at the flow's pinned thread
 counts: in run 017, 2 minutes for synthesis, 6 for floorplan and placement, 3 for the clock tree, 5 for global route
