@@ -68,3 +68,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Their hold is left out, because the clk_ring tree is not balanced against
 # clk_syn's. Their setup stays timed at 10 ns.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_syn]
+
+# Resets
+# The reset ports are asynchronous, as in the functional mode, and reach only
+# the first stage of their reset synchroniser, which takes SI while shifting.
+# The bound is one shift cycle; the first stage has no hold requirement
+# against an asynchronous edge. The reset pins sit beside the clock pins, so
+# without this the short wires to the three first stages missed hold by up
+# to 23 ps against the zero input delay (runs/020).
+set reset_ports [get_ports {rst_syn_n rst_seq_n rst_ring_n}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

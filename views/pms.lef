@@ -15,7 +15,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.072 81.996 207.096 82.08 ;
+        RECT  206.112 81.996 206.136 82.08 ;
     END
   END clk_ring
   PIN clk_seq
@@ -23,7 +23,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.976 81.996 207 82.08 ;
+        RECT  204.192 81.996 204.216 82.08 ;
     END
   END clk_seq
   PIN clk_syn
@@ -31,7 +31,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.88 81.996 206.904 82.08 ;
+        RECT  205.152 81.996 205.176 82.08 ;
     END
   END clk_syn
   PIN cmd_data[0]
@@ -39,7 +39,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.728 81.996 193.752 82.08 ;
+        RECT  183.792 81.996 183.816 82.08 ;
     END
   END cmd_data[0]
   PIN cmd_data[10]
@@ -47,7 +47,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.528 81.996 198.552 82.08 ;
+        RECT  186.192 81.996 186.216 82.08 ;
     END
   END cmd_data[10]
   PIN cmd_data[11]
@@ -55,7 +55,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.624 81.996 198.648 82.08 ;
+        RECT  186.432 81.996 186.456 82.08 ;
     END
   END cmd_data[11]
   PIN cmd_data[12]
@@ -63,7 +63,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.184 81.996 197.208 82.08 ;
+        RECT  186.672 81.996 186.696 82.08 ;
     END
   END cmd_data[12]
   PIN cmd_data[13]
@@ -71,7 +71,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.992 81.996 197.016 82.08 ;
+        RECT  186.912 81.996 186.936 82.08 ;
     END
   END cmd_data[13]
   PIN cmd_data[14]
@@ -79,7 +79,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.8 81.996 196.824 82.08 ;
+        RECT  187.152 81.996 187.176 82.08 ;
     END
   END cmd_data[14]
   PIN cmd_data[15]
@@ -87,7 +87,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.936 81.996 195.96 82.08 ;
+        RECT  187.392 81.996 187.416 82.08 ;
     END
   END cmd_data[15]
   PIN cmd_data[16]
@@ -95,7 +95,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.4 81.996 194.424 82.08 ;
+        RECT  187.632 81.996 187.656 82.08 ;
     END
   END cmd_data[16]
   PIN cmd_data[17]
@@ -103,7 +103,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.512 81.996 196.536 82.08 ;
+        RECT  187.872 81.996 187.896 82.08 ;
     END
   END cmd_data[17]
   PIN cmd_data[18]
@@ -111,7 +111,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.208 81.996 194.232 82.08 ;
+        RECT  188.112 81.996 188.136 82.08 ;
     END
   END cmd_data[18]
   PIN cmd_data[19]
@@ -119,7 +119,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.688 81.996 194.712 82.08 ;
+        RECT  188.352 81.996 188.376 82.08 ;
     END
   END cmd_data[19]
   PIN cmd_data[1]
@@ -127,7 +127,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.016 81.996 194.04 82.08 ;
+        RECT  184.032 81.996 184.056 82.08 ;
     END
   END cmd_data[1]
   PIN cmd_data[20]
@@ -135,7 +135,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.784 81.996 194.808 82.08 ;
+        RECT  188.592 81.996 188.616 82.08 ;
     END
   END cmd_data[20]
   PIN cmd_data[21]
@@ -143,7 +143,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.824 81.996 193.848 82.08 ;
+        RECT  188.832 81.996 188.856 82.08 ;
     END
   END cmd_data[21]
   PIN cmd_data[22]
@@ -151,7 +151,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.152 81.996 193.176 82.08 ;
+        RECT  189.072 81.996 189.096 82.08 ;
     END
   END cmd_data[22]
   PIN cmd_data[23]
@@ -159,7 +159,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.944 81.996 190.968 82.08 ;
+        RECT  189.312 81.996 189.336 82.08 ;
     END
   END cmd_data[23]
   PIN cmd_data[24]
@@ -167,7 +167,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  191.136 81.996 191.16 82.08 ;
+        RECT  189.552 81.996 189.576 82.08 ;
     END
   END cmd_data[24]
   PIN cmd_data[25]
@@ -175,7 +175,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.672 81.996 192.696 82.08 ;
+        RECT  189.792 81.996 189.816 82.08 ;
     END
   END cmd_data[25]
   PIN cmd_data[26]
@@ -183,7 +183,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.288 81.996 192.312 82.08 ;
+        RECT  190.032 81.996 190.056 82.08 ;
     END
   END cmd_data[26]
   PIN cmd_data[27]
@@ -191,7 +191,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.768 81.996 192.792 82.08 ;
+        RECT  190.272 81.996 190.296 82.08 ;
     END
   END cmd_data[27]
   PIN cmd_data[28]
@@ -199,7 +199,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.848 81.996 190.872 82.08 ;
+        RECT  190.512 81.996 190.536 82.08 ;
     END
   END cmd_data[28]
   PIN cmd_data[29]
@@ -207,7 +207,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.408 81.996 189.432 82.08 ;
+        RECT  190.752 81.996 190.776 82.08 ;
     END
   END cmd_data[29]
   PIN cmd_data[2]
@@ -215,7 +215,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.976 81.996 195 82.08 ;
+        RECT  184.272 81.996 184.296 82.08 ;
     END
   END cmd_data[2]
   PIN cmd_data[30]
@@ -223,7 +223,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.544 81.996 188.568 82.08 ;
+        RECT  190.992 81.996 191.016 82.08 ;
     END
   END cmd_data[30]
   PIN cmd_data[31]
@@ -231,7 +231,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.968 81.996 187.992 82.08 ;
+        RECT  191.232 81.996 191.256 82.08 ;
     END
   END cmd_data[31]
   PIN cmd_data[32]
@@ -239,7 +239,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.776 81.996 187.8 82.08 ;
+        RECT  191.472 81.996 191.496 82.08 ;
     END
   END cmd_data[32]
   PIN cmd_data[33]
@@ -247,7 +247,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.344 81.996 181.368 82.08 ;
+        RECT  191.712 81.996 191.736 82.08 ;
     END
   END cmd_data[33]
   PIN cmd_data[34]
@@ -255,7 +255,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.728 81.996 181.752 82.08 ;
+        RECT  191.952 81.996 191.976 82.08 ;
     END
   END cmd_data[34]
   PIN cmd_data[35]
@@ -263,7 +263,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.456 81.996 183.48 82.08 ;
+        RECT  192.192 81.996 192.216 82.08 ;
     END
   END cmd_data[35]
   PIN cmd_data[36]
@@ -271,7 +271,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.36 81.996 183.384 82.08 ;
+        RECT  192.432 81.996 192.456 82.08 ;
     END
   END cmd_data[36]
   PIN cmd_data[37]
@@ -279,7 +279,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.304 81.996 182.328 82.08 ;
+        RECT  192.672 81.996 192.696 82.08 ;
     END
   END cmd_data[37]
   PIN cmd_data[38]
@@ -287,7 +287,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.632 81.996 181.656 82.08 ;
+        RECT  192.912 81.996 192.936 82.08 ;
     END
   END cmd_data[38]
   PIN cmd_data[39]
@@ -295,7 +295,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.064 81.996 188.088 82.08 ;
+        RECT  193.152 81.996 193.176 82.08 ;
     END
   END cmd_data[39]
   PIN cmd_data[3]
@@ -303,7 +303,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.168 81.996 195.192 82.08 ;
+        RECT  184.512 81.996 184.536 82.08 ;
     END
   END cmd_data[3]
   PIN cmd_data[40]
@@ -311,7 +311,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.072 81.996 183.096 82.08 ;
+        RECT  193.392 81.996 193.416 82.08 ;
     END
   END cmd_data[40]
   PIN cmd_data[41]
@@ -319,7 +319,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.208 81.996 182.232 82.08 ;
+        RECT  193.632 81.996 193.656 82.08 ;
     END
   END cmd_data[41]
   PIN cmd_data[42]
@@ -327,7 +327,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.44 81.996 181.464 82.08 ;
+        RECT  193.872 81.996 193.896 82.08 ;
     END
   END cmd_data[42]
   PIN cmd_data[43]
@@ -335,7 +335,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.536 81.996 181.56 82.08 ;
+        RECT  194.112 81.996 194.136 82.08 ;
     END
   END cmd_data[43]
   PIN cmd_data[44]
@@ -343,7 +343,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.112 81.996 182.136 82.08 ;
+        RECT  194.352 81.996 194.376 82.08 ;
     END
   END cmd_data[44]
   PIN cmd_data[45]
@@ -351,7 +351,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.976 81.996 183 82.08 ;
+        RECT  194.592 81.996 194.616 82.08 ;
     END
   END cmd_data[45]
   PIN cmd_data[46]
@@ -359,7 +359,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.256 81.996 188.28 82.08 ;
+        RECT  194.832 81.996 194.856 82.08 ;
     END
   END cmd_data[46]
   PIN cmd_data[47]
@@ -367,7 +367,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.216 81.996 189.24 82.08 ;
+        RECT  195.072 81.996 195.096 82.08 ;
     END
   END cmd_data[47]
   PIN cmd_data[48]
@@ -375,7 +375,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.12 81.996 189.144 82.08 ;
+        RECT  195.312 81.996 195.336 82.08 ;
     END
   END cmd_data[48]
   PIN cmd_data[49]
@@ -383,7 +383,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.872 81.996 187.896 82.08 ;
+        RECT  195.552 81.996 195.576 82.08 ;
     END
   END cmd_data[49]
   PIN cmd_data[4]
@@ -391,7 +391,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.36 81.996 195.384 82.08 ;
+        RECT  184.752 81.996 184.776 82.08 ;
     END
   END cmd_data[4]
   PIN cmd_data[50]
@@ -399,7 +399,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.024 81.996 189.048 82.08 ;
+        RECT  195.792 81.996 195.816 82.08 ;
     END
   END cmd_data[50]
   PIN cmd_data[51]
@@ -407,7 +407,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.312 81.996 189.336 82.08 ;
+        RECT  196.032 81.996 196.056 82.08 ;
     END
   END cmd_data[51]
   PIN cmd_data[52]
@@ -415,7 +415,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.16 81.996 188.184 82.08 ;
+        RECT  196.272 81.996 196.296 82.08 ;
     END
   END cmd_data[52]
   PIN cmd_data[53]
@@ -423,7 +423,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.984 81.996 190.008 82.08 ;
+        RECT  196.512 81.996 196.536 82.08 ;
     END
   END cmd_data[53]
   PIN cmd_data[54]
@@ -431,7 +431,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  189.888 81.996 189.912 82.08 ;
+        RECT  196.752 81.996 196.776 82.08 ;
     END
   END cmd_data[54]
   PIN cmd_data[55]
@@ -439,7 +439,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.272 81.996 190.296 82.08 ;
+        RECT  196.992 81.996 197.016 82.08 ;
     END
   END cmd_data[55]
   PIN cmd_data[56]
@@ -447,7 +447,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.08 81.996 190.104 82.08 ;
+        RECT  197.232 81.996 197.256 82.08 ;
     END
   END cmd_data[56]
   PIN cmd_data[57]
@@ -455,7 +455,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  190.176 81.996 190.2 82.08 ;
+        RECT  197.472 81.996 197.496 82.08 ;
     END
   END cmd_data[57]
   PIN cmd_data[58]
@@ -463,7 +463,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.592 81.996 182.616 82.08 ;
+        RECT  197.712 81.996 197.736 82.08 ;
     END
   END cmd_data[58]
   PIN cmd_data[59]
@@ -471,7 +471,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.016 81.996 182.04 82.08 ;
+        RECT  197.952 81.996 197.976 82.08 ;
     END
   END cmd_data[59]
   PIN cmd_data[5]
@@ -479,7 +479,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.456 81.996 195.48 82.08 ;
+        RECT  184.992 81.996 185.016 82.08 ;
     END
   END cmd_data[5]
   PIN cmd_data[60]
@@ -487,7 +487,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.4 81.996 182.424 82.08 ;
+        RECT  198.192 81.996 198.216 82.08 ;
     END
   END cmd_data[60]
   PIN cmd_data[61]
@@ -495,7 +495,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.784 81.996 182.808 82.08 ;
+        RECT  198.432 81.996 198.456 82.08 ;
     END
   END cmd_data[61]
   PIN cmd_data[62]
@@ -503,7 +503,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.92 81.996 181.944 82.08 ;
+        RECT  198.672 81.996 198.696 82.08 ;
     END
   END cmd_data[62]
   PIN cmd_data[63]
@@ -511,7 +511,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.688 81.996 182.712 82.08 ;
+        RECT  198.912 81.996 198.936 82.08 ;
     END
   END cmd_data[63]
   PIN cmd_data[64]
@@ -519,7 +519,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.68 81.996 187.704 82.08 ;
+        RECT  199.152 81.996 199.176 82.08 ;
     END
   END cmd_data[64]
   PIN cmd_data[65]
@@ -527,7 +527,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.168 81.996 183.192 82.08 ;
+        RECT  199.392 81.996 199.416 82.08 ;
     END
   END cmd_data[65]
   PIN cmd_data[66]
@@ -535,7 +535,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.824 81.996 181.848 82.08 ;
+        RECT  199.632 81.996 199.656 82.08 ;
     END
   END cmd_data[66]
   PIN cmd_data[67]
@@ -543,7 +543,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.264 81.996 183.288 82.08 ;
+        RECT  199.872 81.996 199.896 82.08 ;
     END
   END cmd_data[67]
   PIN cmd_data[68]
@@ -551,7 +551,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.496 81.996 182.52 82.08 ;
+        RECT  200.112 81.996 200.136 82.08 ;
     END
   END cmd_data[68]
   PIN cmd_data[69]
@@ -559,7 +559,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.88 81.996 182.904 82.08 ;
+        RECT  200.352 81.996 200.376 82.08 ;
     END
   END cmd_data[69]
   PIN cmd_data[6]
@@ -567,7 +567,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.24 81.996 198.264 82.08 ;
+        RECT  185.232 81.996 185.256 82.08 ;
     END
   END cmd_data[6]
   PIN cmd_data[70]
@@ -575,7 +575,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.352 81.996 188.376 82.08 ;
+        RECT  200.592 81.996 200.616 82.08 ;
     END
   END cmd_data[70]
   PIN cmd_data[71]
@@ -583,7 +583,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.192 81.996 192.216 82.08 ;
+        RECT  200.832 81.996 200.856 82.08 ;
     END
   END cmd_data[71]
   PIN cmd_data[7]
@@ -591,7 +591,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.896 81.996 196.92 82.08 ;
+        RECT  185.472 81.996 185.496 82.08 ;
     END
   END cmd_data[7]
   PIN cmd_data[8]
@@ -599,7 +599,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.336 81.996 198.36 82.08 ;
+        RECT  185.712 81.996 185.736 82.08 ;
     END
   END cmd_data[8]
   PIN cmd_data[9]
@@ -607,7 +607,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.144 81.996 198.168 82.08 ;
+        RECT  185.952 81.996 185.976 82.08 ;
     END
   END cmd_data[9]
   PIN cmd_ready
@@ -615,7 +615,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  192.384 81.996 192.408 82.08 ;
+        RECT  201.312 81.996 201.336 82.08 ;
     END
   END cmd_ready
   PIN cmd_valid
@@ -623,7 +623,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.792 81.996 201.816 82.08 ;
+        RECT  201.072 81.996 201.096 82.08 ;
     END
   END cmd_valid
   PIN flux_code[0]
@@ -631,7 +631,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.28 0 89.304 0.084 ;
+        RECT  38.304 0 38.328 0.084 ;
     END
   END flux_code[0]
   PIN flux_code[10]
@@ -639,7 +639,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.816 0 90.84 0.084 ;
+        RECT  47.904 0 47.928 0.084 ;
     END
   END flux_code[10]
   PIN flux_code[11]
@@ -647,7 +647,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.72 0 90.744 0.084 ;
+        RECT  48.864 0 48.888 0.084 ;
     END
   END flux_code[11]
   PIN flux_code[12]
@@ -655,7 +655,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.624 0 90.648 0.084 ;
+        RECT  49.824 0 49.848 0.084 ;
     END
   END flux_code[12]
   PIN flux_code[13]
@@ -663,7 +663,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.528 0 90.552 0.084 ;
+        RECT  50.784 0 50.808 0.084 ;
     END
   END flux_code[13]
   PIN flux_code[14]
@@ -671,7 +671,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.432 0 90.456 0.084 ;
+        RECT  51.744 0 51.768 0.084 ;
     END
   END flux_code[14]
   PIN flux_code[15]
@@ -679,7 +679,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.336 0 90.36 0.084 ;
+        RECT  52.704 0 52.728 0.084 ;
     END
   END flux_code[15]
   PIN flux_code[16]
@@ -687,7 +687,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.544 0 152.568 0.084 ;
+        RECT  128.112 0 128.136 0.084 ;
     END
   END flux_code[16]
   PIN flux_code[17]
@@ -695,7 +695,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.448 0 152.472 0.084 ;
+        RECT  129.072 0 129.096 0.084 ;
     END
   END flux_code[17]
   PIN flux_code[18]
@@ -703,7 +703,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.256 0 152.28 0.084 ;
+        RECT  130.032 0 130.056 0.084 ;
     END
   END flux_code[18]
   PIN flux_code[19]
@@ -711,7 +711,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.296 0 151.32 0.084 ;
+        RECT  130.992 0 131.016 0.084 ;
     END
   END flux_code[19]
   PIN flux_code[1]
@@ -719,7 +719,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.24 0 90.264 0.084 ;
+        RECT  39.264 0 39.288 0.084 ;
     END
   END flux_code[1]
   PIN flux_code[20]
@@ -727,7 +727,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.24 0 150.264 0.084 ;
+        RECT  131.952 0 131.976 0.084 ;
     END
   END flux_code[20]
   PIN flux_code[21]
@@ -735,7 +735,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.032 0 148.056 0.084 ;
+        RECT  132.912 0 132.936 0.084 ;
     END
   END flux_code[21]
   PIN flux_code[22]
@@ -743,7 +743,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.512 0 148.536 0.084 ;
+        RECT  133.872 0 133.896 0.084 ;
     END
   END flux_code[22]
   PIN flux_code[23]
@@ -751,7 +751,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.128 0 148.152 0.084 ;
+        RECT  134.832 0 134.856 0.084 ;
     END
   END flux_code[23]
   PIN flux_code[24]
@@ -759,7 +759,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.568 0 149.592 0.084 ;
+        RECT  135.792 0 135.816 0.084 ;
     END
   END flux_code[24]
   PIN flux_code[25]
@@ -767,7 +767,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.584 0 151.608 0.084 ;
+        RECT  136.752 0 136.776 0.084 ;
     END
   END flux_code[25]
   PIN flux_code[26]
@@ -775,7 +775,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.144 0 150.168 0.084 ;
+        RECT  137.712 0 137.736 0.084 ;
     END
   END flux_code[26]
   PIN flux_code[27]
@@ -783,7 +783,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.432 0 150.456 0.084 ;
+        RECT  138.672 0 138.696 0.084 ;
     END
   END flux_code[27]
   PIN flux_code[28]
@@ -791,7 +791,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.048 0 150.072 0.084 ;
+        RECT  139.632 0 139.656 0.084 ;
     END
   END flux_code[28]
   PIN flux_code[29]
@@ -799,7 +799,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.64 0 152.664 0.084 ;
+        RECT  140.592 0 140.616 0.084 ;
     END
   END flux_code[29]
   PIN flux_code[2]
@@ -807,7 +807,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.144 0 90.168 0.084 ;
+        RECT  40.224 0 40.248 0.084 ;
     END
   END flux_code[2]
   PIN flux_code[30]
@@ -815,7 +815,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.736 0 152.76 0.084 ;
+        RECT  141.552 0 141.576 0.084 ;
     END
   END flux_code[30]
   PIN flux_code[31]
@@ -823,7 +823,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.832 0 152.856 0.084 ;
+        RECT  142.512 0 142.536 0.084 ;
     END
   END flux_code[31]
   PIN flux_code[32]
@@ -831,7 +831,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  317.952 0 317.976 0.084 ;
+        RECT  266.88 0 266.904 0.084 ;
     END
   END flux_code[32]
   PIN flux_code[33]
@@ -839,7 +839,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.392 0 319.416 0.084 ;
+        RECT  267.84 0 267.864 0.084 ;
     END
   END flux_code[33]
   PIN flux_code[34]
@@ -847,7 +847,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.296 0 319.32 0.084 ;
+        RECT  268.8 0 268.824 0.084 ;
     END
   END flux_code[34]
   PIN flux_code[35]
@@ -855,7 +855,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.2 0 319.224 0.084 ;
+        RECT  269.76 0 269.784 0.084 ;
     END
   END flux_code[35]
   PIN flux_code[36]
@@ -863,7 +863,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.104 0 319.128 0.084 ;
+        RECT  270.72 0 270.744 0.084 ;
     END
   END flux_code[36]
   PIN flux_code[37]
@@ -871,7 +871,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.008 0 319.032 0.084 ;
+        RECT  271.68 0 271.704 0.084 ;
     END
   END flux_code[37]
   PIN flux_code[38]
@@ -879,7 +879,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.912 0 318.936 0.084 ;
+        RECT  272.64 0 272.664 0.084 ;
     END
   END flux_code[38]
   PIN flux_code[39]
@@ -887,7 +887,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.816 0 318.84 0.084 ;
+        RECT  273.6 0 273.624 0.084 ;
     END
   END flux_code[39]
   PIN flux_code[3]
@@ -895,7 +895,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.048 0 90.072 0.084 ;
+        RECT  41.184 0 41.208 0.084 ;
     END
   END flux_code[3]
   PIN flux_code[40]
@@ -903,7 +903,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.72 0 318.744 0.084 ;
+        RECT  274.56 0 274.584 0.084 ;
     END
   END flux_code[40]
   PIN flux_code[41]
@@ -911,7 +911,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.624 0 318.648 0.084 ;
+        RECT  275.52 0 275.544 0.084 ;
     END
   END flux_code[41]
   PIN flux_code[42]
@@ -919,7 +919,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.528 0 318.552 0.084 ;
+        RECT  276.48 0 276.504 0.084 ;
     END
   END flux_code[42]
   PIN flux_code[43]
@@ -927,7 +927,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.432 0 318.456 0.084 ;
+        RECT  277.44 0 277.464 0.084 ;
     END
   END flux_code[43]
   PIN flux_code[44]
@@ -935,7 +935,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.336 0 318.36 0.084 ;
+        RECT  278.4 0 278.424 0.084 ;
     END
   END flux_code[44]
   PIN flux_code[45]
@@ -943,7 +943,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.24 0 318.264 0.084 ;
+        RECT  279.36 0 279.384 0.084 ;
     END
   END flux_code[45]
   PIN flux_code[46]
@@ -951,7 +951,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.144 0 318.168 0.084 ;
+        RECT  280.32 0 280.344 0.084 ;
     END
   END flux_code[46]
   PIN flux_code[47]
@@ -959,7 +959,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  318.048 0 318.072 0.084 ;
+        RECT  281.28 0 281.304 0.084 ;
     END
   END flux_code[47]
   PIN flux_code[48]
@@ -967,7 +967,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  332.256 0 332.28 0.084 ;
+        RECT  356.688 0 356.712 0.084 ;
     END
   END flux_code[48]
   PIN flux_code[49]
@@ -975,7 +975,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  331.776 0 331.8 0.084 ;
+        RECT  357.648 0 357.672 0.084 ;
     END
   END flux_code[49]
   PIN flux_code[4]
@@ -983,7 +983,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.952 0 89.976 0.084 ;
+        RECT  42.144 0 42.168 0.084 ;
     END
   END flux_code[4]
   PIN flux_code[50]
@@ -991,7 +991,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  332.064 0 332.088 0.084 ;
+        RECT  358.608 0 358.632 0.084 ;
     END
   END flux_code[50]
   PIN flux_code[51]
@@ -999,7 +999,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  331.68 0 331.704 0.084 ;
+        RECT  359.568 0 359.592 0.084 ;
     END
   END flux_code[51]
   PIN flux_code[52]
@@ -1007,7 +1007,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  333.408 0 333.432 0.084 ;
+        RECT  360.528 0 360.552 0.084 ;
     END
   END flux_code[52]
   PIN flux_code[53]
@@ -1015,7 +1015,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.328 0 335.352 0.084 ;
+        RECT  361.488 0 361.512 0.084 ;
     END
   END flux_code[53]
   PIN flux_code[54]
@@ -1023,7 +1023,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  334.56 0 334.584 0.084 ;
+        RECT  362.448 0 362.472 0.084 ;
     END
   END flux_code[54]
   PIN flux_code[55]
@@ -1031,7 +1031,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.232 0 335.256 0.084 ;
+        RECT  363.408 0 363.432 0.084 ;
     END
   END flux_code[55]
   PIN flux_code[56]
@@ -1039,7 +1039,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  334.272 0 334.296 0.084 ;
+        RECT  364.368 0 364.392 0.084 ;
     END
   END flux_code[56]
   PIN flux_code[57]
@@ -1047,7 +1047,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.424 0 335.448 0.084 ;
+        RECT  365.328 0 365.352 0.084 ;
     END
   END flux_code[57]
   PIN flux_code[58]
@@ -1055,7 +1055,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  334.08 0 334.104 0.084 ;
+        RECT  366.288 0 366.312 0.084 ;
     END
   END flux_code[58]
   PIN flux_code[59]
@@ -1063,7 +1063,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.808 0 335.832 0.084 ;
+        RECT  367.248 0 367.272 0.084 ;
     END
   END flux_code[59]
   PIN flux_code[5]
@@ -1071,7 +1071,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.856 0 89.88 0.084 ;
+        RECT  43.104 0 43.128 0.084 ;
     END
   END flux_code[5]
   PIN flux_code[60]
@@ -1079,7 +1079,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.616 0 335.64 0.084 ;
+        RECT  368.208 0 368.232 0.084 ;
     END
   END flux_code[60]
   PIN flux_code[61]
@@ -1087,7 +1087,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.712 0 335.736 0.084 ;
+        RECT  369.168 0 369.192 0.084 ;
     END
   END flux_code[61]
   PIN flux_code[62]
@@ -1095,7 +1095,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  335.52 0 335.544 0.084 ;
+        RECT  370.128 0 370.152 0.084 ;
     END
   END flux_code[62]
   PIN flux_code[63]
@@ -1103,7 +1103,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  333.792 0 333.816 0.084 ;
+        RECT  371.088 0 371.112 0.084 ;
     END
   END flux_code[63]
   PIN flux_code[6]
@@ -1111,7 +1111,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.76 0 89.784 0.084 ;
+        RECT  44.064 0 44.088 0.084 ;
     END
   END flux_code[6]
   PIN flux_code[7]
@@ -1119,7 +1119,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.664 0 89.688 0.084 ;
+        RECT  45.024 0 45.048 0.084 ;
     END
   END flux_code[7]
   PIN flux_code[8]
@@ -1127,7 +1127,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.568 0 89.592 0.084 ;
+        RECT  45.984 0 46.008 0.084 ;
     END
   END flux_code[8]
   PIN flux_code[9]
@@ -1135,7 +1135,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.472 0 89.496 0.084 ;
+        RECT  46.944 0 46.968 0.084 ;
     END
   END flux_code[9]
   PIN flux_valid[0]
@@ -1143,7 +1143,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.376 0 89.4 0.084 ;
+        RECT  53.664 0 53.688 0.084 ;
     END
   END flux_valid[0]
   PIN flux_valid[1]
@@ -1151,7 +1151,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  162.624 0 162.648 0.084 ;
+        RECT  143.472 0 143.496 0.084 ;
     END
   END flux_valid[1]
   PIN flux_valid[2]
@@ -1159,7 +1159,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  245.184 0 245.208 0.084 ;
+        RECT  282.24 0 282.264 0.084 ;
     END
   END flux_valid[2]
   PIN flux_valid[3]
@@ -1167,7 +1167,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  319.488 0 319.512 0.084 ;
+        RECT  372.048 0 372.072 0.084 ;
     END
   END flux_valid[3]
   PIN ring_in[0]
@@ -1175,7 +1175,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.776 0.084 67.8 ;
+        RECT  0 61.968 0.084 61.992 ;
     END
   END ring_in[0]
   PIN ring_in[1]
@@ -1183,7 +1183,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.56 0.084 70.584 ;
+        RECT  0 62.928 0.084 62.952 ;
     END
   END ring_in[1]
   PIN ring_in[2]
@@ -1191,7 +1191,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.424 0.084 71.448 ;
+        RECT  0 63.888 0.084 63.912 ;
     END
   END ring_in[2]
   PIN ring_in[3]
@@ -1199,7 +1199,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.616 0.084 71.64 ;
+        RECT  0 64.848 0.084 64.872 ;
     END
   END ring_in[3]
   PIN ring_in[4]
@@ -1207,7 +1207,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.984 0.084 70.008 ;
+        RECT  0 65.808 0.084 65.832 ;
     END
   END ring_in[4]
   PIN ring_in[5]
@@ -1215,7 +1215,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 77.184 0.084 77.208 ;
+        RECT  0 66.768 0.084 66.792 ;
     END
   END ring_in[5]
   PIN ring_in[6]
@@ -1223,7 +1223,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.512 0.084 76.536 ;
+        RECT  0 67.728 0.084 67.752 ;
     END
   END ring_in[6]
   PIN ring_in[7]
@@ -1231,7 +1231,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 77.28 0.084 77.304 ;
+        RECT  0 68.688 0.084 68.712 ;
     END
   END ring_in[7]
   PIN ring_in[8]
@@ -1239,7 +1239,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.008 0.084 67.032 ;
+        RECT  0 69.648 0.084 69.672 ;
     END
   END ring_in[8]
   PIN ring_out[0]
@@ -1247,7 +1247,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 64.032 410.4 64.056 ;
+        RECT  410.316 61.968 410.4 61.992 ;
     END
   END ring_out[0]
   PIN ring_out[1]
@@ -1255,7 +1255,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 63.84 410.4 63.864 ;
+        RECT  410.316 62.928 410.4 62.952 ;
     END
   END ring_out[1]
   PIN ring_out[2]
@@ -1263,7 +1263,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 64.128 410.4 64.152 ;
+        RECT  410.316 63.888 410.4 63.912 ;
     END
   END ring_out[2]
   PIN ring_out[3]
@@ -1271,7 +1271,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 63.36 410.4 63.384 ;
+        RECT  410.316 64.848 410.4 64.872 ;
     END
   END ring_out[3]
   PIN ring_out[4]
@@ -1279,7 +1279,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 62.88 410.4 62.904 ;
+        RECT  410.316 65.808 410.4 65.832 ;
     END
   END ring_out[4]
   PIN ring_out[5]
@@ -1287,7 +1287,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 62.688 410.4 62.712 ;
+        RECT  410.316 66.768 410.4 66.792 ;
     END
   END ring_out[5]
   PIN ring_out[6]
@@ -1295,7 +1295,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 62.784 410.4 62.808 ;
+        RECT  410.316 67.728 410.4 67.752 ;
     END
   END ring_out[6]
   PIN ring_out[7]
@@ -1303,7 +1303,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 62.208 410.4 62.232 ;
+        RECT  410.316 68.688 410.4 68.712 ;
     END
   END ring_out[7]
   PIN ring_out[8]
@@ -1311,31 +1311,31 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  410.316 63.648 410.4 63.672 ;
+        RECT  410.316 69.648 410.4 69.672 ;
     END
   END ring_out[8]
   PIN rst_ring_n
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 64.416 0.084 64.44 ;
+      LAYER M5 ;
+        RECT  207.072 81.996 207.096 82.08 ;
     END
   END rst_ring_n
   PIN rst_seq_n
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 52.704 0.084 52.728 ;
+      LAYER M5 ;
+        RECT  202.272 81.996 202.296 82.08 ;
     END
   END rst_seq_n
   PIN rst_syn_n
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 54.72 0.084 54.744 ;
+      LAYER M5 ;
+        RECT  203.232 81.996 203.256 82.08 ;
     END
   END rst_syn_n
   PIN scan_en
@@ -1343,7 +1343,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.136 0.084 59.16 ;
+        RECT  0 61.008 0.084 61.032 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1351,7 +1351,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.216 0.084 81.24 ;
+        RECT  0 45.648 0.084 45.672 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1359,7 +1359,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.12 0.084 81.144 ;
+        RECT  0 55.248 0.084 55.272 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1367,7 +1367,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.024 0.084 81.048 ;
+        RECT  0 56.208 0.084 56.232 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1375,7 +1375,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.928 0.084 80.952 ;
+        RECT  0 57.168 0.084 57.192 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1383,7 +1383,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.832 0.084 80.856 ;
+        RECT  0 58.128 0.084 58.152 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1391,7 +1391,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.736 0.084 80.76 ;
+        RECT  0 59.088 0.084 59.112 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1399,7 +1399,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.64 0.084 80.664 ;
+        RECT  0 60.048 0.084 60.072 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1407,7 +1407,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.544 0.084 80.568 ;
+        RECT  0 46.608 0.084 46.632 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1415,7 +1415,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.448 0.084 80.472 ;
+        RECT  0 47.568 0.084 47.592 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1423,7 +1423,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.352 0.084 80.376 ;
+        RECT  0 48.528 0.084 48.552 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1431,7 +1431,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.256 0.084 80.28 ;
+        RECT  0 49.488 0.084 49.512 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1439,7 +1439,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.16 0.084 80.184 ;
+        RECT  0 50.448 0.084 50.472 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1447,7 +1447,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.064 0.084 80.088 ;
+        RECT  0 51.408 0.084 51.432 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1455,7 +1455,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.968 0.084 79.992 ;
+        RECT  0 52.368 0.084 52.392 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1463,7 +1463,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.872 0.084 79.896 ;
+        RECT  0 53.328 0.084 53.352 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1471,7 +1471,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.776 0.084 79.8 ;
+        RECT  0 54.288 0.084 54.312 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1479,7 +1479,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.056 0.084 1.08 ;
+        RECT  0 30.288 0.084 30.312 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1487,7 +1487,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 2.976 0.084 3 ;
+        RECT  0 39.888 0.084 39.912 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1495,7 +1495,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.92 0.084 1.944 ;
+        RECT  0 40.848 0.084 40.872 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1503,7 +1503,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.632 0.084 1.656 ;
+        RECT  0 41.808 0.084 41.832 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1511,7 +1511,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.152 0.084 1.176 ;
+        RECT  0 42.768 0.084 42.792 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1519,7 +1519,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.344 0.084 1.368 ;
+        RECT  0 43.728 0.084 43.752 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1527,7 +1527,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.44 0.084 1.464 ;
+        RECT  0 44.688 0.084 44.712 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1535,7 +1535,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 2.784 0.084 2.808 ;
+        RECT  0 31.248 0.084 31.272 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1543,7 +1543,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 3.072 0.084 3.096 ;
+        RECT  0 32.208 0.084 32.232 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1551,7 +1551,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.728 0.084 1.752 ;
+        RECT  0 33.168 0.084 33.192 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1559,7 +1559,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 3.168 0.084 3.192 ;
+        RECT  0 34.128 0.084 34.152 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1567,7 +1567,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.824 0.084 1.848 ;
+        RECT  0 35.088 0.084 35.112 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1575,7 +1575,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 2.016 0.084 2.04 ;
+        RECT  0 36.048 0.084 36.072 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1583,7 +1583,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.536 0.084 1.56 ;
+        RECT  0 37.008 0.084 37.032 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1591,7 +1591,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 1.248 0.084 1.272 ;
+        RECT  0 37.968 0.084 37.992 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1599,7 +1599,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 2.112 0.084 2.136 ;
+        RECT  0 38.928 0.084 38.952 ;
     END
   END scan_out[9]
   PIN vz_data[0]
@@ -1607,7 +1607,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.088 81.996 209.112 82.08 ;
+        RECT  209.232 81.996 209.256 82.08 ;
     END
   END vz_data[0]
   PIN vz_data[10]
@@ -1615,7 +1615,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  217.92 81.996 217.944 82.08 ;
+        RECT  211.632 81.996 211.656 82.08 ;
     END
   END vz_data[10]
   PIN vz_data[11]
@@ -1623,7 +1623,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.112 81.996 218.136 82.08 ;
+        RECT  211.872 81.996 211.896 82.08 ;
     END
   END vz_data[11]
   PIN vz_data[12]
@@ -1631,7 +1631,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  219.648 81.996 219.672 82.08 ;
+        RECT  212.112 81.996 212.136 82.08 ;
     END
   END vz_data[12]
   PIN vz_data[13]
@@ -1639,7 +1639,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.512 81.996 220.536 82.08 ;
+        RECT  212.352 81.996 212.376 82.08 ;
     END
   END vz_data[13]
   PIN vz_data[14]
@@ -1647,7 +1647,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.608 81.996 220.632 82.08 ;
+        RECT  212.592 81.996 212.616 82.08 ;
     END
   END vz_data[14]
   PIN vz_data[15]
@@ -1655,7 +1655,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.224 81.996 220.248 82.08 ;
+        RECT  212.832 81.996 212.856 82.08 ;
     END
   END vz_data[15]
   PIN vz_data[16]
@@ -1663,7 +1663,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.68 81.996 223.704 82.08 ;
+        RECT  213.072 81.996 213.096 82.08 ;
     END
   END vz_data[16]
   PIN vz_data[17]
@@ -1671,7 +1671,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.776 81.996 223.8 82.08 ;
+        RECT  213.312 81.996 213.336 82.08 ;
     END
   END vz_data[17]
   PIN vz_data[18]
@@ -1679,7 +1679,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.968 81.996 223.992 82.08 ;
+        RECT  213.552 81.996 213.576 82.08 ;
     END
   END vz_data[18]
   PIN vz_data[19]
@@ -1687,7 +1687,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.872 81.996 223.896 82.08 ;
+        RECT  213.792 81.996 213.816 82.08 ;
     END
   END vz_data[19]
   PIN vz_data[1]
@@ -1695,7 +1695,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  208.224 81.996 208.248 82.08 ;
+        RECT  209.472 81.996 209.496 82.08 ;
     END
   END vz_data[1]
   PIN vz_data[20]
@@ -1703,7 +1703,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.128 81.996 220.152 82.08 ;
+        RECT  214.032 81.996 214.056 82.08 ;
     END
   END vz_data[20]
   PIN vz_data[21]
@@ -1711,7 +1711,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  217.824 81.996 217.848 82.08 ;
+        RECT  214.272 81.996 214.296 82.08 ;
     END
   END vz_data[21]
   PIN vz_data[22]
@@ -1719,7 +1719,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  216.384 81.996 216.408 82.08 ;
+        RECT  214.512 81.996 214.536 82.08 ;
     END
   END vz_data[22]
   PIN vz_data[23]
@@ -1727,7 +1727,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.856 81.996 209.88 82.08 ;
+        RECT  214.752 81.996 214.776 82.08 ;
     END
   END vz_data[23]
   PIN vz_data[24]
@@ -1735,7 +1735,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.952 81.996 209.976 82.08 ;
+        RECT  214.992 81.996 215.016 82.08 ;
     END
   END vz_data[24]
   PIN vz_data[25]
@@ -1743,7 +1743,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.336 81.996 210.36 82.08 ;
+        RECT  215.232 81.996 215.256 82.08 ;
     END
   END vz_data[25]
   PIN vz_data[26]
@@ -1751,7 +1751,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.28 81.996 209.304 82.08 ;
+        RECT  215.472 81.996 215.496 82.08 ;
     END
   END vz_data[26]
   PIN vz_data[27]
@@ -1759,7 +1759,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  208.416 81.996 208.44 82.08 ;
+        RECT  215.712 81.996 215.736 82.08 ;
     END
   END vz_data[27]
   PIN vz_data[2]
@@ -1767,7 +1767,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.744 81.996 207.768 82.08 ;
+        RECT  209.712 81.996 209.736 82.08 ;
     END
   END vz_data[2]
   PIN vz_data[3]
@@ -1775,7 +1775,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.568 81.996 209.592 82.08 ;
+        RECT  209.952 81.996 209.976 82.08 ;
     END
   END vz_data[3]
   PIN vz_data[4]
@@ -1783,7 +1783,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.24 81.996 210.264 82.08 ;
+        RECT  210.192 81.996 210.216 82.08 ;
     END
   END vz_data[4]
   PIN vz_data[5]
@@ -1791,7 +1791,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.048 81.996 210.072 82.08 ;
+        RECT  210.432 81.996 210.456 82.08 ;
     END
   END vz_data[5]
   PIN vz_data[6]
@@ -1799,7 +1799,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.144 81.996 210.168 82.08 ;
+        RECT  210.672 81.996 210.696 82.08 ;
     END
   END vz_data[6]
   PIN vz_data[7]
@@ -1807,7 +1807,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.432 81.996 210.456 82.08 ;
+        RECT  210.912 81.996 210.936 82.08 ;
     END
   END vz_data[7]
   PIN vz_data[8]
@@ -1815,7 +1815,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  215.328 81.996 215.352 82.08 ;
+        RECT  211.152 81.996 211.176 82.08 ;
     END
   END vz_data[8]
   PIN vz_data[9]
@@ -1823,7 +1823,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  216 81.996 216.024 82.08 ;
+        RECT  211.392 81.996 211.416 82.08 ;
     END
   END vz_data[9]
   PIN vz_ready
@@ -1831,7 +1831,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.84 81.996 207.864 82.08 ;
+        RECT  215.952 81.996 215.976 82.08 ;
     END
   END vz_ready
   PIN vz_valid
@@ -1839,7 +1839,7 @@ MACRO pms
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.936 81.996 207.96 82.08 ;
+        RECT  208.992 81.996 209.016 82.08 ;
     END
   END vz_valid
   PIN VSS
@@ -1876,6 +1876,10 @@ MACRO pms
     LAYER RVTN ;
      RECT  0 0 410.4 82.08 ;
     LAYER RVTP ;
+     RECT  0 0 410.4 82.08 ;
+    LAYER SLVTN ;
+     RECT  0 0 410.4 82.08 ;
+    LAYER SLVTP ;
      RECT  0 0 410.4 82.08 ;
     LAYER M1 ;
      RECT  0 0 410.4 82.08 ;
