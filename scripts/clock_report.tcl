@@ -347,8 +347,10 @@ if {![info exists ::env(PMS_CORNER)]} {
     }
 
     foreach corner $corners {
+        # OpenROAD garbles a single puts of more than 4,096 characters, so
+        # the report goes out a line at a time.
         set file [open $handoff/clock_$corner.txt]
-        puts [string trimright [read $file]]
+        foreach line [split [string trimright [read $file]] \n] { puts $line }
         close $file
     }
     puts "clock report: written to $handoff"
