@@ -8,12 +8,13 @@ ungated branches. The tree builder then adds one tree below each gate and each u
 above them alone. The trunk is written by ``flow/scripts/clock_trunk.tcl``, and the balancing pads and the SRAM pin
 buffers by ``flow/scripts/clock_balance.tcl``.
 
-This note describes the trunk as built in run 020 (``6_final.odb`` of that run with its ``6_final.spef``), the
-candidate for release 1.3, so that the chip's clock can be matched to it. Run 020 is one ``make signoff`` from an empty
-build folder at 328c372. Against run 017, whose figures release 1.2 carried, three things changed. Each channel's
-datapath is held in its own placement region, the pins stand at fixed positions, and every clock cell of the trunk and
-the trees is SLVT. The figures come from ``make clock-report`` on run 020's final database and from the logs of its
-clock tree and global route stages. Run 020's sign-off result is not covered here.
+This note describes the trunk as built in run 020 (``6_final.odb`` of that run with its ``6_final.spef``), the candidate
+for release 1.3, so that the chip's clock can be matched to it. Run 020 is one ``make signoff`` from an empty build
+folder at 328c372. Against run 017, whose figures release 1.2 carried, three things changed. Each channel's datapath is
+held in its own placement region, the pins stand at fixed positions, and every buffer and gate of the trunk and the
+trees is SLVT. The figures come from ``make clock-report`` on run 020's final database and from the logs of its clock
+tree and global route stages, and the pin positions, wire segments and cell counts were read from the same database with
+OpenROAD. Run 020's sign-off result is not covered here.
 
 Entry
 -----
@@ -63,7 +64,7 @@ east and 67 um west of their centres.
 
 Gates and buffers are placed but not fixed. In run 020 the clock tree stage moved the channel gates about 4 um north of
 the spine and the shared gate about 3 um south of it, and they ended 0.3 to 1.1 um from their region centres. It moved
-the ungated buffers by up to 39 um along the spine and 25 um across it, so that each stands among its registers.
+the ungated buffers by up to 40 um along the spine and 25 um across it, so that each stands among its registers.
 Nothing moves them after the clock tree stage, and ``4_1_cts.odb`` and ``6_final.odb`` hold them at the same places.
 A region without ungated registers would lose its buffer again, but in run 020 every region has some, so all five
 buffers stay. The table gives every trunk cell but the pads, with the pads ahead of it and the clk_syn sinks below it.
@@ -189,18 +190,16 @@ and the ungated buffers of channels 0 to 3 with 4, 4, 3 and 4 and the shared one
 went from four pads to three and back to four, and the fourth round changed nothing, so every branch ended where the
 global route's estimate last put it. On the extracted wires the branch means came out between 0.7 ps later (channel 1
 gated) and 11.8 ps earlier (shared gated) than that estimate, where run 017's had come out 14.5 to 27.1 ps earlier. At
-SS without the derate they now lie between 249.5 ps (shared ungated) and 264.2 ps (channel 1 ungated), and the gated
-branches between 248.9 ps (channel 3) and 262.8 ps (channel 1).
+SS without the derate they now lie between 248.9 ps (channel 3 gated) and 264.2 ps (channel 1 ungated).
 
-The ungated registers hang on the ungated buffers by where they were placed when the trunk was built, not by module.
-In run 020 there are 619 of them, 7.8% of the clk_syn registers, against about 2% in the plan. The phase accumulators
-alone are 4.0%, and the clk_syn half of the ring bridge, which holds the copied access and its result, is another
-2.2%. With the channels in their regions, each phase accumulator hangs on its own channel's buffer, but for six
-registers near a region boundary (five of channel 0's on channel 1's buffer and one of channel 3's on channel 2's).
-Placement puts the phase accumulators of channels 0 and 1 on either side of
-their common boundary (x = 80 to 106 um) and channel 3's at the west edge of its region (x = 320 to 331 um), so the
-ungated buffers of those channels stand there and not beside their gates. Channel 2's buffer serves registers from
-x = 244 to 319 um.
+The ungated registers hang on the ungated buffers by where they were placed when the trunk was built, not by module. In
+run 020 there are 619 of them, 7.8% of the clk_syn registers, against about 2% in the plan. The phase accumulators alone
+are 4.0%, and the clk_syn half of the ring bridge, which holds the copied access and its result, is another 2.2%. With
+the channels in their regions, each phase accumulator hangs on its own channel's buffer, but for six registers near a
+region boundary (five of channel 0's on channel 1's buffer and one of channel 3's on channel 2's). Placement puts the
+phase accumulators of channels 0 and 1 on either side of their common boundary (x = 80 to 106 um) and channel 3's at the
+west edge of its region (x = 320 to 331 um), so the ungated buffers of those channels stand there and not beside their
+gates. Channel 2's buffer serves registers from x = 244 to 319 um.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +237,9 @@ then 94 to 96 leaf buffers for 1,590 registers), and the shared gated tree three
 (one, two, then 20). Every channel's gated registers now sit in its own region, but for 2 of channel 2's in the shared
 region and 4 of channel 3's in channel 2's, where in run 017 channel 0 had 776 of its 1,590 outside its region. The
 registers sit 2.8 to 4.3 um from their leaf buffer on average in every branch but channel 2's ungated one (10.8 um).
-The farthest is 25.6 um away in channel 3's gated tree and at most 14.9 um in channels 0 and 1 and the shared trees,
-with two strays. A channel 2 register of the table access (``u_table_access/sine_address[0]``), placed at
-x = 244 um, is 53.7 um from its leaf buffer, and the channel 3 phase accumulator register on channel 2's ungated tree is
-57.7 um from its own.
+Apart from two strays, no register is more than 25.6 um from its leaf buffer (channel 3's gated tree). The strays are a
+channel 2 register of the table access (``u_table_access/sine_address[0]``), placed at x = 244 um and 53.7 um from its
+leaf buffer, and the channel 3 phase accumulator register on channel 2's ungated tree, 57.7 um from its own.
 
 The tree builder also hangs dummy loads on its nets to even out their load. In run 020 there are 464 of them, 418
 inverters (RVT and LVT) and 46 BUFx12f, none of which drives anything. The cell report of the final stage counts the
@@ -263,9 +261,8 @@ Clock cells in SLVT
 Every buffer and gate that the trunk script, the tree builder and the SRAM pin step put on the clock path is SLVT: the
 centre buffer (BUFx24), the taps and tree buffers (BUFx12f), the ungated and SRAM pin buffers (BUFx4f) and the five
 gates (ICGx4). The balancing pads stay BUFx2 in LVT, and the tree builder's dummy loads are mostly RVT and LVT
-inverters. Every other SLVT cell is on the flow's don't-use list. In run 020's final database that makes
-665 SLVT cells, all of them clock cells, out of 79,064 cells without fill and tap cells, against the specification's
-limit of 35%.
+inverters. Every other SLVT cell is on the flow's don't-use list. In run 020's final database that makes 665 SLVT cells,
+all of them clock cells, out of 79,064 cells without fill and tap cells, against the specification's limit of 35%.
 
 The change followed run 019, the first run with the channels in their regions. Its gates stood at the region centres
 and its spine reached 158 um from the centre buffer to the outer gates. In LVT the clock report on its clock tree
@@ -273,14 +270,14 @@ database put clk_syn insertion at 350.7 ps at SS with the derate on placement es
 1.2 on the same kind of estimate. With the clock cells in SLVT the same placement gave 297.4 ps, and run 020's routed
 figure is 287.4 ps.
 
-The chip should know three things about it. Flat timing of the block needs the kit's SLVT Liberty files for the
-buffers and the clock gate beside the LVT and RVT ones, while the block's own Liberty views already hold its clock
-path. The insertion falls from 273.7 ps at SS to 189.1 ps at FF (without the derate), to 0.69 of the SS figure, and the
-capture clock of the DAC array should be matched to these figures at each corner rather than scaled from one. And the
-pads scale with the corner while the wires hardly do. The spine wire takes 29 ps at both corners, and a pad takes
-20.3 ps at SS and 11.3 ps at FF. The shared branches, which get their extra delay from pads where the channel branches
-get it from the spine, are 11 to 13 ps ahead of channel 1's gated branch at SS and 27 to 29 ps ahead at FF. That is
-why the skew within clk_syn is 43.0 ps at FF against 34.9 ps at SS.
+The chip should know three things about it. Flat timing of the block needs the kit's SLVT Liberty files for the buffers
+and the clock gate beside the LVT and RVT ones, while the block's own Liberty views already hold its clock path. The
+insertion falls from 273.7 ps at SS to 189.1 ps at FF (without the derate), to 0.69 of the SS figure, and the capture
+clock of the DAC array should be matched to these figures at each corner rather than scaled from one. And the pads scale
+with the corner while the wires hardly do. The spine wire takes 28 to 29 ps at both corners, and a pad takes 20.3 ps at
+SS and 11.3 ps at FF. The shared branches, which make up with pads for a short spine and a shallower tree, are 11 to 13
+ps ahead of channel 1's gated branch at SS and 27 to 29 ps ahead at FF. That is why the skew within clk_syn is 43.0 ps
+at FF against 34.9 ps at SS.
 
 clk_seq
 -------
