@@ -271,13 +271,12 @@ database put clk_syn insertion at 350.7 ps at SS with the derate on placement es
 figure is 287.4 ps.
 
 The chip should know three things about it. Flat timing of the block needs the kit's SLVT Liberty files for the buffers
-and the clock gate beside the LVT and RVT ones, while the block's own Liberty views already hold its clock path. The
-insertion falls from 273.7 ps at SS to 189.1 ps at FF (without the derate), to 0.69 of the SS figure, and the capture
-clock of the DAC array should be matched to these figures at each corner rather than scaled from one. And the pads scale
-with the corner while the wires hardly do. The spine wire takes 28 to 29 ps at both corners, and a pad takes 20.3 ps at
-SS and 11.3 ps at FF. The shared branches, which make up with pads for a short spine and a shallower tree, are 11 to 13
-ps ahead of channel 1's gated branch at SS and 27 to 29 ps ahead at FF. That is why the skew within clk_syn is 43.0 ps
-at FF against 34.9 ps at SS.
+and the clock gate beside the LVT and RVT ones. The insertion falls from 273.7 ps at SS to 189.1 ps at FF (without the
+derate), to 0.69 of the SS figure, and the capture clock of the DAC array should be matched to these figures at each
+corner rather than scaled from one. And the pads scale with the corner while the wires hardly do. The spine wire takes
+28 to 29 ps at both corners, and a pad takes 20.3 ps at SS and 11.3 ps at FF. The shared branches, which make up with
+pads for a short spine and a shallower tree, are 11 to 13 ps ahead of channel 1's gated branch at SS and 27 to 29 ps
+ahead at FF. That is why the skew within clk_syn is 43.0 ps at FF against 34.9 ps at SS.
 
 clk_seq
 -------
