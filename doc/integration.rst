@@ -5,19 +5,23 @@ The block is delivered as a hard macro, ``pms``, of 410.40 x 82.08 um, to be pla
 sequencer and the flux DAC array. Eight copies serve the chip's 32 couplers. These notes give what the chip team needs
 beyond the interface specification.
 
-Every figure below comes from run 017, the block whose views are committed. One ``make signoff`` built it from an empty
-build folder at commit 583c26c and ran the sign-off and the project's own checks on it. That sign-off failed only on
-``rebuilt``, since the committed views were still those of run 015. Run 017's views were committed afterwards (2e34c2a),
-and the sign-off on its build then ended with SIGNOFF PASS. Release 1.2 is run 018, one ``make signoff`` of commit
-2e34c2a from an empty build folder, which gave the same block byte for byte and ended SIGNOFF PASS. The project's own
-checks on the routed block (scan shift, four-state simulation, clock report, block figures, power windows and views
-check) passed.
+Every figure below comes from run 020, one ``make signoff`` from an empty build folder at commit 328c372. That commit
+has the fixed pin plan, each channel placed in its own region, SLVT buffers and gates on the clock trunk and trees, and
+an early timing view beside the late one at each corner. The run built the block and ran the sign-off and the project's
+own checks on it. The sign-off ended SIGNOFF FAIL on three checks. Hold in the shift mode missed at every corner on the
+paths from the three reset pins into the first stage of their synchronisers (-22.9 ps at SS from ``rst_seq_n``), the
+views committed in the repository are still those of run 017 (``rebuilt``), and three figures differ from those
+recorded for run 017 (``record``). Every other check passed or had nothing to judge, and timing in the functional mode
+met setup and hold at every corner. Of the project's own checks on the routed block, the scan shift, four-state
+simulation, clock report, gate check, block figures and power windows passed, and the views check failed at all three
+corners on flux outputs (see Views).
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the three
-Liberty files of run 017 are also committed under ``views/``.
+``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the three late
+Liberty files committed under ``views/`` are still those of run 017, and no early view is committed yet, so the chip
+should take run 020's views from its build folder.
 
 .. list-table::
    :header-rows: 1
@@ -61,32 +65,38 @@ those of the late view. The chip reads the late view for setup and the early vie
    read_liberty -max pms_FF.lib
    read_liberty -min pms_FF_early.lib
 
-and a flow with delay corners takes them as the late and the early library of the corner. In the views check on the
-release 1.2 database (run 018), OpenSTA times a rising ``cmd_ready`` at FF 234.40 ps after ``clk_seq`` under min and
-249.24 ps after it under max. A chip that reads only the late view gets the latest arrival for hold. Before the early
-views, the views check of run 018 found that optimistic by up to 30.3 ps at SS and 14.9 ps at FF against the block's
-earliest arrival, both on ``cmd_ready``.
+and a flow with delay corners takes them as the late and the early library of the corner. In the views check of run
+020, OpenSTA times a rising ``cmd_ready`` at FF 219.77 ps after ``clk_seq`` under min and 237.85 ps after it under max.
+A chip that reads only the late view gets the latest arrival for hold, which in run 020 lies up to 38.5 ps at SS and
+18.1 ps at FF after the block's earliest arrival, both on ``cmd_ready``.
 
 We use two files because OpenSTA cannot take the early arcs as a second timing group in one file. It matches the timing
 groups of a cell by their pins, role and conditions when it links the library to a corner, so the second of two
 ``rising_edge`` groups from the same clock gets the first group's tables and is never used. The setup and hold arcs at
 the inputs needed no change. ``write_timing_model`` already forms setup from the latest data path to each register and
-hold from the earliest, keeping the largest requirement of each, and the views check finds both within 0.001 ps of the
-block's own. The early view keeps the late view's transition tables, since an output's min slew lies at most 1.07 ps
-below its max slew at SS (0.48 ps at FF).
+hold from the earliest, keeping the largest requirement of each, and the views check of run 020 finds both within
+0.001 ps of the block's own. The early view keeps the late view's transition tables, since an output's min slew lies at
+most 1.87 ps below its max slew at SS (0.74 ps at FF).
 
 ``make views-check`` places the macro alone in a wrapper at each corner, reads both views as above under the block's
 SDC without derates and uncertainty, and requires every figure of the views to agree with the block's own timing
 within 1 ps or 1% of the figure, whichever is larger. It compares the latest arrival at each output under max and the
 earliest under min, and the setup and hold at each input. It also reports how far the early arcs lie below the late
-ones. On the views built from the release 1.2 database (run 018) it passed at all three corners. Its self-test failed,
-as it should, on a late view with one arc slowed, on an early view whose ``cmd_ready`` arcs were replaced by the late
-ones (29.9 ps apart at SS) and on a LEF view with one pin removed.
+ones. In run 020 its self-test failed, as it should, on a late view with one arc slowed, on an early view whose
+``cmd_ready`` arcs were replaced by the late ones and on a LEF view with one pin removed.
+
+On run 020's views the check failed at all three corners, on flux outputs only. The views put those outputs earlier
+than the block's own timing, by up to 6.2 ps at SS and 7.8 ps at FF, where 1% of these arcs is about 4 ps at SS and
+2.3 ps at FF. The arcs outside the tolerance are those of ``flux_valid[0]``, ``flux_valid[1]`` and some of channel 3's
+``flux_code`` bits (``flux_code[52]`` and ``flux_code[55]`` at SS, ten bits from ``flux_code[49]`` to
+``flux_code[63]`` at FF), in the late and the early view alike. The cause has not been found. Until it is, setup at
+the DAC array read from the late views is optimistic by up to 6.2 ps at SS on these outputs, and hold read from the
+early views is pessimistic by up to 7.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - views check, from the release 1.2 database (run 018)
+   * - views check, run 020
      - SS
      - FF
      - TT
@@ -94,20 +104,24 @@ ones (29.9 ps apart at SS) and on a LEF view with one pin removed.
      - 244, 244, 204, 198
      - 244, 244, 204, 198
      - 244, 244, 204, 198
-   * - largest difference, latest arrival (ps, ``flux_valid[1]`` rise)
-     - -2.55
-     - -2.12
-     - -2.32
-   * - largest difference, earliest arrival (ps, ``flux_valid[1]`` rise)
-     - -2.50
-     - -2.09
-     - -2.25
-   * - early arcs below the late ones, at most (ps, ``cmd_ready``)
-     - 30.3
-     - 15.1
-     - 20.8
+   * - clock-to-output arcs outside the tolerance
+     - 9
+     - 35
+     - 15
+   * - largest difference, latest arrival (ps)
+     - -6.16 (``flux_valid[1]`` rise)
+     - -7.80 (``flux_valid[1]`` fall)
+     - -6.31 (``flux_valid[1]`` fall)
+   * - largest difference, earliest arrival (ps)
+     - -6.18 (``flux_valid[1]`` rise)
+     - -7.80 (``flux_valid[1]`` fall)
+     - -6.30 (``flux_valid[1]`` fall)
+   * - early arcs below the late ones, at most (ps, ``cmd_ready`` rise)
+     - 38.5
+     - 18.1
+     - 25.9
 
-A negative difference means that the view is earlier than the block. Nowhere is an early arc more than 0.02 ps later
+A negative difference means that the view is earlier than the block. Nowhere is an early arc more than 0.28 ps later
 than the block's earliest arrival (SS, ``cmd_ready`` fall), so at the SDC's output load, hold at the chip read from the
 early views is not optimistic beyond that. The check also reports that ``scan_en`` and ``vz_data[2]`` have no timing
 arc in either the block or the views, and that the LEF has all 229 netlist ports as pins with both supplies on M8.
