@@ -233,13 +233,14 @@ Clocks
 
 clk_syn and clk_seq must come from the same PLL with aligned rising edges. The block times every path between them at
 1 ns with both clock pins taken at the same instant, so any skew that the chip adds between the two pins comes
-straight off the crossing paths' margins. In run 017 (timing of the final database with its
-extracted parasitics and the functional SDC) the worst crossing kept +84.0 ps of setup at SS. Hold at FF is the
-tighter side and is not symmetric. A path from clk_seq to clk_syn kept +7.7 ps (into ``u_dispatch/start_phase[2]``)
-and a path from clk_syn to clk_seq kept +21.1 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore
-deliver clk_syn to the block's pin no more than 7 ps after clk_seq, and clk_seq no more than 21 ps after clk_syn. clk_ring is asynchronous to both.
+straight off the crossing paths' margins. In run 020 (timing of the final database with its extracted parasitics and
+the functional SDC, ``make worst-paths``) the worst crossing kept +82.2 ps of setup at SS, from clk_syn to clk_seq.
+Hold at FF is the tighter side and is not symmetric. A path from clk_seq to clk_syn kept +10.9 ps (into
+``u_reset_ctrl/syn_reset``, and +11.2 ps into ``u_dispatch/start_phase[10]``) and a path from clk_syn to clk_seq kept
++27.2 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore deliver clk_syn to the block's pin no
+more than 10 ps after clk_seq, and clk_seq no more than 27 ps after clk_syn. clk_ring is asynchronous to both.
 
-Inside the block the two clocks reach the registers of a crossing path within 32.7 ps of each other at SS and 27.9 ps
+Inside the block the two clocks reach the registers of a crossing path within 21.5 ps of each other at SS and 36.9 ps
 at FF (``make clock-report``, against the specification's 80 ps).
 
 Clock latency
@@ -247,53 +248,91 @@ Clock latency
 
 The specification limits the insertion delay from the block's clock pins to its registers and SRAM clock pins to 350
 ps at SS, so that the DAC array's capture clock can be matched to it. The table gives the range that the chip's clock
-plan must match, as latest rising arrivals on run 017's final database with its extracted parasitics and the
+plan must match, as latest rising arrivals on run 020's final database with its extracted parasitics and the
 functional SDC. The clock rows and the SRAM row are those of ``make clock-report``, whose clk_syn row includes the
 twelve SRAM clock pins. The derated columns apply the SDC's 5% late derate to cells and wires. The flux port registers
-are the 68 registers that drive ``flux_code`` and ``flux_valid``, measured on the same database with the same
-parasitics and SDC.
+are the 68 registers that drive ``flux_code`` and ``flux_valid``, measured in an OpenSTA session per corner on the
+same database with the same parasitics and SDC.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks (ps, run 017)
+   * - sinks (ps, run 020)
      - SS
      - SS, 5% derate
      - FF
      - FF, 5% derate
    * - clk_syn, 7,928 pins, min / mean / max
-     - 247.7 / 274.5 / 312.9
-     - 260.1 / 288.2 / 328.5
-     - 147.7 / 167.8 / 211.8
-     - 155.0 / 176.2 / 222.3
+     - 238.8 / 254.6 / 273.7
+     - 250.7 / 267.3 / 287.4
+     - 146.0 / 168.4 / 189.1
+     - 153.3 / 176.8 / 198.5
    * - clk_seq, 188 pins, min / mean / max
-     - 259.6 / 264.3 / 267.5
-     - 272.6 / 277.5 / 280.9
-     - 144.3 / 148.5 / 151.3
-     - 151.5 / 155.9 / 158.9
+     - 231.7 / 237.1 / 242.7
+     - 243.3 / 249.0 / 254.8
+     - 132.3 / 137.6 / 143.1
+     - 139.0 / 144.5 / 150.2
    * - SRAM clock pins (clk_syn), 12 pins, min / max
-     - 267.8 / 279.0
-     - 281.2 / 293.0
-     - 158.8 / 168.6
-     - 166.7 / 177.1
+     - 244.7 / 271.3
+     - 257.0 / 284.9
+     - 161.2 / 178.3
+     - 169.3 / 187.2
    * - flux port registers (clk_syn), 68 pins, min / mean / max
-     - 249.2 / 275.7 / 282.4
-     - 261.6 / 289.5 / 296.5
-     - 150.7 / 169.3 / 178.1
-     - 158.3 / 177.8 / 187.0
+     - 240.3 / 252.1 / 264.7
+     - 252.3 / 264.7 / 277.9
+     - 158.8 / 169.7 / 179.3
+     - 166.7 / 178.2 / 188.2
    * - clk_ring, 246 pins, min / mean / max
-     - 110.0 / 115.6 / 135.5
-     - 115.5 / 121.3 / 142.3
-     - 65.5 / 69.6 / 83.4
-     - 68.7 / 73.1 / 87.6
+     - 78.1 / 80.7 / 84.8
+     - 82.0 / 84.7 / 89.0
+     - 48.1 / 50.4 / 53.8
+     - 50.5 / 52.9 / 56.5
 
-The largest insertion at SS with the derate is 328.5 ps on clk_syn and 280.9 ps on clk_seq, so both clocks meet the
-350 ps limit in run 017. The skew within clk_syn is 65.2 ps at SS and 64.1 ps at FF.
+The largest insertion at SS with the derate is 287.4 ps on clk_syn and 254.8 ps on clk_seq, so both clocks meet the
+350 ps limit in run 020. The skew within clk_syn is 34.9 ps at SS and 43.0 ps at FF.
 
-The flux outputs are budgeted from the mean clock arrival at their port registers (400 ps outside), so the DAC array's
-capture clock should follow the block's clk_syn pin by that mean. The channels differ: at SS without the derate their
-means are 278.2, 268.6, 281.5 and 274.6 ps for channels 0 to 3, and at FF 168.9, 163.8, 177.1 and 167.4 ps. The
-registers of channels 0, 2 and 3 lie within 7 ps of each other at SS, and those of channel 1 within 22 ps. The sign-off's port skew check found every port register within 24.0 ps of the mean.
+Flux output budget
+~~~~~~~~~~~~~~~~~~
+
+The SDC counts the 400 ps outside the flux outputs from clk_syn's mean arrival over all its 7,916 registers, not from
+the flux registers' own mean and not from each channel's. It does so through the sign-off's ``at_mean_arrival``, which
+names the register whose arrival lies nearest that mean as the reference pin of all 68 flux ports, so one figure
+serves all four channels. The sign-off takes a register's arrival as the middle of its early and late arrival under the
+SDC's derates, which puts every figure in the table below about 6 ps (SS) and 3 ps (FF) under the latest rising
+arrivals without the derate in the latency table. Each flux path is timed from its own register's clock arrival
+against that one reference, so a channel whose registers are clocked later than the mean (channel 1) has the difference
+taken from its margin already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean clock arrival (ps, run 020, as the sign-off measures it)
+     - SS
+     - FF
+   * - clk_syn, 7,916 registers: the reference of every flux output
+     - 248.7
+     - 165.2
+   * - channel 0, 17 flux registers
+     - 243.5
+     - 165.2
+   * - channel 1, 17 flux registers
+     - 256.6
+     - 175.1
+   * - channel 2, 17 flux registers
+     - 247.0
+     - 166.7
+   * - channel 3, 17 flux registers
+     - 237.6
+     - 158.7
+
+The DAC array's capture clock should therefore follow the block's clk_syn pin by the block's mean, the same for every
+channel. The channels' own means differ by up to 19.0 ps at SS and 16.4 ps at FF, and within a channel the flux
+registers lie within 6.3 ps of each other at SS except in channel 3 (14.0 ps). The sign-off's port skew check measures
+each port register against the same block mean on the same basis. Over clk_syn's 96 port registers (the 68 flux
+registers and those at the clk_syn scan ports) the farthest lay 13.8 ps from it at SS (a channel 3 flux register at
+235.0 ps) and 10.6 ps at FF (a channel 1 flux register at 175.8 ps), against the sign-off's limit of 50 ps. The sessions
+on the final database gave the same means (248.74 and 165.16 ps) and the same largest distances of a flux register
+from them (13.78 and 10.65 ps).
 
 Resets
 ------
