@@ -226,7 +226,9 @@ the ring. A copy takes a packet whose hop count has reached 0, so the copy that 
 addressed with hop count k - 1. The block's SDC gives ``ring_in`` and ``ring_out`` 4.5 ns outside each, which leaves
 5.2 ns inside on either side of the 10 ns cycle. Two copies connected directly do not fit that split (5.2 ns in one
 plus 5.2 ns in the next), so the chip must time the copy-to-copy ring paths with the copies' timing views. In run
-017's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 271 to 302 ps at the smallest load of the table (1.44 fF).
+020's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 314 to 411 ps at the smallest load of the table (1.44 fF).
+That is about 100 ps more than in release 1.2, because the ring's output registers now sit in the shared region,
+about 180 um from the east edge.
 
 Clocks
 ------
@@ -340,7 +342,8 @@ Resets
 Each reset pin is asynchronous and active low, and is synchronised inside into its own clock domain. At power-up all
 three are asserted together with every clock running, because every register resets synchronously and the regional
 clock gates are held open only while clk_syn is in reset. The four-state run holds them for 100 ns (ten ``clk_ring``
-cycles), and the chip should hold them at least that long. They may be released in any order.
+cycles), and in run 020 it found no control output unknown after their release. The chip should hold them at least
+that long. They may be released in any order.
 
 Afterwards each reset can be asserted alone. The block drops ``cmd_ready`` before it resets the logic behind the
 command port and raises it last on release, so the sequencer needs no reset order of its own. What each reset does to
@@ -354,26 +357,27 @@ reset.
 Power
 -----
 
-The supply pins are horizontal M8 straps, six for VDD and six for VSS, 1.6 um wide and alternating at a 14.4 um pitch
-from x = 1.08 um to 409.27 um. They stop short of the east and west edges, so the straps of neighbouring copies do not
-touch, and the chip's grid reaches them from above.
+The supply pins are horizontal M8 straps, six for VDD and six for VSS, 1.6 um wide and running from x = 1.08 um to
+409.27 um. They come in pairs, each VSS strap 2.0 um below a VDD strap (centre to centre), and each net repeats at a
+14.4 um pitch. They stop short of the east and west edges, so the straps of neighbouring copies do not touch, and the
+chip's grid reaches them from above.
 
-``make power-windows`` measured run 017's block at SS in two windows of the workload bench, with its simulated
+``make power-windows`` measured run 020's block at SS in two windows of the workload bench, with its simulated
 activity and the extracted parasitics. The standard cells are analysed in full, and the SRAM rows are estimates (see
 SRAM views).
 
 .. list-table::
    :header-rows: 1
 
-   * - power at SS (mW, run 017)
+   * - power at SS (mW, run 020)
      - full load, 9,788 to 11,776 ns
      - idle, 11,976 to 14,976 ns
    * - standard cells
-     - 22.27
-     - 2.69
+     - 23.83
+     - 3.11
    * - of which the clock tree
-     - 6.45
-     - 0.98
+     - 7.91
+     - 1.40
    * - 12 SRAMs at the specification's powers (estimate)
      - 28.0
      - 28.0
@@ -381,10 +385,12 @@ SRAM views).
      - 33.8
      - 1.6
 
-The idle standard-cell power is 12.10% of full load, against the specification's 15%. The sign-off's own power analysis, averaged over the whole
-workload bench at SS, gives 43.6 mW for the block, 37.1 mW of it in the SRAMs (an estimate).
+The idle standard-cell power is 13.07% of full load, against the specification's 15%. Idle power rose by 0.42 mW from
+release 1.2 (12.10%), 0.28 mW of it the leakage of the SLVT clock cells, which leak more than the LVT cells they
+replaced. The sign-off's own power analysis, averaged over the whole workload bench at SS, gives 44.2 mW for the
+block, 37.1 mW of it in the SRAMs (an estimate).
 
-The block's static drop in run 017 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
+The block's static drop in run 020 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
 on the M8 straps and the SRAMs at the specification's powers. The specification limits the drop to 2.5% per rail, and
 the chip's drop down to the straps adds to the block's. The chip's grid may therefore drop at most 1.77% (about
 11.2 mV at 0.63 V) to the straps of every copy.
@@ -394,7 +400,7 @@ Scan
 
 The block has sixteen scan chains, each within one clock domain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 ASAP7's scan flop has only an inverted output, so each flop inverts, and a bit shifted in comes out after L shift
-edges, inverted when the chain length L is odd. The lengths in run 017 were:
+edges, inverted when the chain length L is odd. The lengths in run 020 were:
 
 .. list-table::
    :header-rows: 1
@@ -422,20 +428,23 @@ that the tester needs.
 For shift the tester holds ``scan_en`` high, which puts every scan flop on its scan input and opens every regional
 clock gate, and keeps the three resets high. It drives ``clk_syn``, ``clk_seq`` and ``clk_ring`` from one 100 MHz
 source, since the shift constraints (``pms_shift.sdc``) time the three domains as synchronous. They give every input
-and output 4.0 ns outside the block in the 10 ns cycle, counted from the mean clock arrival at the port registers. A
-full load of the longest chain takes 566 cycles (5.66 us). ``make scan-shift`` shifted a random pattern through all 16
-chains of run 017's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length
-was given one too long. The specification has no capture mode, so capture at any speed has not been constrained or
-checked.
+and output 4.0 ns outside the block in the 10 ns cycle, counted from each clock's mean arrival over all its registers.
+The reset pins are among those inputs, and in run 020 their paths into the synchronisers' first stage missed hold by up
+to 22.9 ps at SS in this mode, because the first stage is clocked after the mean and the shift constraints, unlike the
+functional ones, give the resets no hold exception. The resets are held high through shift, so no such path switches,
+but the sign-off counts the miss until the shift constraints change. A full load of the longest chain takes 566 cycles
+(5.66 us). ``make scan-shift`` shifted a random pattern through all 16 chains of run 020's routed netlist (598 shift
+cycles at 10 ns), and its self-test failed every chain when each length was given one too long. The specification has
+no capture mode, so capture at any speed has not been constrained or checked.
 
 SRAM views
 ----------
 
 The twelve SRAMs (``fakeram7_256x34``, ``fakeram_256x64`` and ``fakeram7_128x64``) have a typical Liberty view only,
 which serves every corner, and the kit has no layout for them, so ``pms.gds`` holds them as empty cells. The block's
-SDC gives them twice the derate of the logic (10%). Every figure that passes through a memory is therefore an
-estimate: setup and hold at the memories' pins (the thinnest in run 017, +4.8 ps of hold at FF into channel 0's sine
-memory), the arcs of ``pms_SS.lib`` and ``pms_FF.lib`` through them, and the power and IR drop above, which take the
-memories' power from that view and from the specification's 3.0 mW per envelope memory and 2.0 mW per other memory.
-The block's DRC and LVS took the memories as their LEF pins and checked nothing inside them. The clock latencies above
-end at the SRAM clock pins and do not rest on the memories' timing.
+SDC gives them twice the derate of the logic (10%). Every figure that passes through a memory is therefore an estimate:
+setup and hold at the memories' pins (the thinnest in run 020, +3.2 ps of hold at FF into channel 3's coefficient
+memory, which is also the block's worst hold), the arcs of ``pms_SS.lib`` and ``pms_FF.lib`` through them, and the
+power and IR drop above, which take the memories' power from that view and from the specification's 3.0 mW per envelope
+memory and 2.0 mW per other memory. The block's DRC and LVS took the memories as their LEF pins and checked nothing
+inside them. The clock latencies above end at the SRAM clock pins and do not rest on the memories' timing.
