@@ -178,7 +178,7 @@ clock-report:
 # to M7
 FLOW_PICTURES := $(FLOW_WORK)/pictures
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_256x34.lef fakeram_256x64.lef fakeram7_128x64.lef)
 PICTURE_STAGE ?= 6_final
 PICTURE_TITLE ?= $(PICTURE_STAGE).odb
