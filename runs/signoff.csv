@@ -4,16 +4,16 @@ pms,bench_full_start_ns,9788
 pms,bench_idle_end_ns,14976
 pms,bench_idle_start_ns,11976
 pms,bench_sample_rate_gsps,4
-pms,cell_area_um2,10837.1
+pms,cell_area_um2,10831.4
 pms,core_area_um2,32622.2
 pms,die_area_um2,33685.6
-pms,excepted_endpoints,393
-pms,exceptions,9
-pms,hold_slack_ns,0.00283
-pms,max_delays_ns,1
+pms,excepted_endpoints,399
+pms,exceptions,11
+pms,hold_slack_ns,0.003223
+pms,max_delays_ns,11
 pms,period_ns,1
-pms,power_mw,43.5664
-pms,setup_slack_ns,0.038541
+pms,power_mw,44.2434
+pms,setup_slack_ns,0.075821
 pms,synth_cells,80964
 pms,timed_endpoints,34902
-pms,wire_length_um,387860
+pms,wire_length_um,452445
