@@ -7,21 +7,20 @@ beyond the interface specification.
 
 Every figure below comes from run 020, one ``make signoff`` from an empty build folder at commit 328c372. That commit
 has the fixed pin plan, each channel placed in its own region, SLVT buffers and gates on the clock trunk and trees, and
-an early timing view beside the late one at each corner. The run built the block and ran the sign-off and the project's
-own checks on it. The sign-off ended SIGNOFF FAIL on three checks. Hold in the shift mode missed at every corner on the
-paths from the three reset pins into the first stage of their synchronisers (-22.9 ps at SS from ``rst_seq_n``), the
-views committed in the repository are still those of run 017 (``rebuilt``), and three figures differ from those
-recorded for run 017 (``record``). Every other check passed or had nothing to judge, and timing in the functional mode
-met setup and hold at every corner. Of the project's own checks on the routed block, the scan shift, four-state
-simulation, clock report, gate check, block figures and power windows passed, and the views check failed at all three
-corners on flux outputs (see Views).
+an early timing view beside the late one at each corner. In run 020, timing in the functional mode met setup and hold
+at every corner, and the project's own checks on the routed block passed (scan shift, four-state simulation, clock
+report, gate check, block figures and power windows). Two changes made after the run leave its layout as it is. The
+shift constraints now take the reset ports as asynchronous, as the functional ones do, and ``make views`` corrects the
+clock-to-output tables for the resistance of the pin wires (see Views). With the new shift constraints, the sign-off
+on run 020's build failed only on ``rebuilt``, the comparison of the committed views with those that the run built. The
+views check passes at all three corners on run 020's views as committed.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the three late
-Liberty files committed under ``views/`` are still those of run 017, and no early view is committed yet, so the chip
-should take run 020's views from its build folder.
+``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the six Liberty
+files are committed under ``views/`` as well, and the sign-off requires them to equal the built ones byte for byte.
+Those committed are run 020's, written from its routed database by the corrected ``make views`` described below.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +35,8 @@ should take run 020's views from its build folder.
      - ``pms.lef``
      - signal pins on M5 on the north and south edges and on M4 on the west and east edges, supply pins on M8
    * - timing
-     - ``pms_SS.lib``, ``pms_FF.lib``, ``pms_TT.lib``
+     - ``pms_SS.lib``, ``pms_FF.lib``, ``pms_TT.lib`` (late), ``pms_SS_early.lib``, ``pms_FF_early.lib``,
+       ``pms_TT_early.lib`` (early)
      - one session per corner, so that no corner's delays leak into another's view
    * - netlist
      - ``pms.v``
@@ -53,50 +53,51 @@ The timing views are written from the functional SDC without its driving cells, 
 source latency, so their arcs are the block's own delays from its pins. The chip applies its own drivers and margins.
 
 Each corner has a late and an early timing view of the same cell. The late view (``pms_SS.lib``, ``pms_FF.lib``,
-``pms_TT.lib``) is the model as ``write_timing_model`` writes it, and each of its clock-to-output arcs carries the
-latest of the block's paths to that pin. That tool gives no earliest arrival, so ``make views`` writes the early view
-(``pms_SS_early.lib``, ``pms_FF_early.lib``, ``pms_TT_early.lib``) in the same session. It is a copy of the late view
-in which each clock-to-output delay table is lowered by the block's spread between its latest and earliest arrival at
-that pin, for that launching clock and output edge, timed at the same load. Its setup, hold and clock tree arcs are
-those of the late view. The chip reads the late view for setup and the early view for hold. In OpenSTA that is
+``pms_TT.lib``) starts from the model that ``write_timing_model`` writes, and each of its clock-to-output arcs carries
+the latest of the block's paths to that pin. That tool gives no earliest arrival, so ``make views`` writes the early
+view (``pms_SS_early.lib``, ``pms_FF_early.lib``, ``pms_TT_early.lib``) in the same session. It is a copy of the late
+view in which each clock-to-output delay table is lowered by the block's spread between its latest and earliest arrival
+at that pin, for that launching clock and output edge. Its setup, hold and clock tree arcs are those of the late view.
+The chip reads the late view for setup and the early view for hold. In OpenSTA that is
 
 .. code-block:: tcl
 
    read_liberty -max pms_FF.lib
    read_liberty -min pms_FF_early.lib
 
-and a flow with delay corners takes them as the late and the early library of the corner. In the views check of run
-020, OpenSTA times a rising ``cmd_ready`` at FF 219.77 ps after ``clk_seq`` under min and 237.85 ps after it under max.
-A chip that reads only the late view gets the latest arrival for hold, which in run 020 lies up to 38.5 ps at SS and
-18.1 ps at FF after the block's earliest arrival, both on ``cmd_ready``.
+and a flow with delay corners takes them as the late and the early library of the corner. On run 020's views as
+committed, OpenSTA times a rising ``cmd_ready`` at FF 220.09 ps after ``clk_seq`` under min and 238.35 ps after it
+under max. A chip that reads only the late view gets the latest arrival for hold, which on run 020's block lies up to
+38.9 ps at SS and 18.3 ps at FF after the earliest arrival at the SDC's 10 fF load, both on ``cmd_ready``.
 
 We use two files because OpenSTA cannot take the early arcs as a second timing group in one file. It matches the timing
 groups of a cell by their pins, role and conditions when it links the library to a corner, so the second of two
 ``rising_edge`` groups from the same clock gets the first group's tables and is never used. The setup and hold arcs at
 the inputs needed no change. ``write_timing_model`` already forms setup from the latest data path to each register and
-hold from the earliest, keeping the largest requirement of each, and the views check of run 020 finds both within
-0.001 ps of the block's own. The early view keeps the late view's transition tables, since an output's min slew lies at
-most 1.87 ps below its max slew at SS (0.74 ps at FF).
+hold from the earliest, keeping the largest requirement of each. The early view keeps the late view's transition
+tables, since an output's min slew lies at most 1.87 ps below its max slew at SS (0.74 ps at FF).
+
+``write_timing_model`` puts the whole capacitance of an output net at its driver, so its tables leave out the delay that
+the pin wire's resistance adds in charging the chip's load. Some flux pins stand far from their output buffers, in run
+020 up to 63 um in Manhattan distance (``flux_valid[1]``), and run 020's uncorrected views put those outputs up to 6.2
+ps (SS) and 7.8 ps (FF) earlier than the block. ``make views`` therefore times the block's own latest and earliest
+arrival at every output at the SDC's 10 fF load and moves each late and early clock-to-output table by its error there,
+in proportion to the table's load beyond the pin's own capacitance. The tables are exact at 10 fF, and at other loads
+the correction is that linear share, which no check covers.
 
 ``make views-check`` places the macro alone in a wrapper at each corner, reads both views as above under the block's
 SDC without derates and uncertainty, and requires every figure of the views to agree with the block's own timing
 within 1 ps or 1% of the figure, whichever is larger. It compares the latest arrival at each output under max and the
 earliest under min, and the setup and hold at each input. It also reports how far the early arcs lie below the late
-ones. In run 020 its self-test failed, as it should, on a late view with one arc slowed, on an early view whose
-``cmd_ready`` arcs were replaced by the late ones and on a LEF view with one pin removed.
-
-On run 020's views the check failed at all three corners, on flux outputs only. The views put those outputs earlier
-than the block's own timing, by up to 6.2 ps at SS and 7.8 ps at FF, where 1% of these arcs is about 4 ps at SS and
-2.3 ps at FF. The arcs outside the tolerance are those of ``flux_valid[0]``, ``flux_valid[1]`` and some of channel 3's
-``flux_code`` bits (``flux_code[52]`` and ``flux_code[55]`` at SS, ten bits from ``flux_code[49]`` to
-``flux_code[63]`` at FF), in the late and the early view alike. The cause has not been found. Until it is, setup at
-the DAC array read from the late views is optimistic by up to 6.2 ps at SS on these outputs, and hold read from the
-early views is pessimistic by up to 7.8 ps at FF.
+ones. The wrapper loads every output with the SDC's 10 fF, the load at which the tables are corrected. On run 020's
+views as committed the check passed at all three corners, and its self-test failed, as it should, on a late view with
+one arc slowed, on an early view whose ``cmd_ready`` arcs were replaced by the late ones and on a LEF view with one pin
+removed.
 
 .. list-table::
    :header-rows: 1
 
-   * - views check, run 020
+   * - views check, run 020's views as committed
      - SS
      - FF
      - TT
@@ -104,27 +105,27 @@ early views is pessimistic by up to 7.8 ps at FF.
      - 244, 244, 204, 198
      - 244, 244, 204, 198
      - 244, 244, 204, 198
-   * - clock-to-output arcs outside the tolerance
-     - 9
-     - 35
-     - 15
-   * - largest difference, latest arrival (ps)
-     - -6.16 (``flux_valid[1]`` rise)
-     - -7.80 (``flux_valid[1]`` fall)
-     - -6.31 (``flux_valid[1]`` fall)
-   * - largest difference, earliest arrival (ps)
-     - -6.18 (``flux_valid[1]`` rise)
-     - -7.80 (``flux_valid[1]`` fall)
-     - -6.30 (``flux_valid[1]`` fall)
+   * - figures outside the tolerance
+     - 0
+     - 0
+     - 0
+   * - largest difference (ps)
+     - -0.001 (setup, ``ring_in[1]`` rise)
+     - -0.001 (setup, ``ring_in[1]`` fall)
+     - -0.001 (setup, ``scan_in[15]`` rise)
    * - early arcs below the late ones, at most (ps, ``cmd_ready`` rise)
-     - 38.5
-     - 18.1
-     - 25.9
+     - 38.9
+     - 18.3
+     - 26.1
+   * - largest load correction in ``make views`` (ps)
+     - 6.18 (``flux_valid[1]`` rise)
+     - 7.80 (``flux_valid[1]`` fall)
+     - 6.31 (``flux_valid[1]`` fall)
 
-A negative difference means that the view is earlier than the block. Nowhere is an early arc more than 0.28 ps later
-than the block's earliest arrival (SS, ``cmd_ready`` fall), so at the SDC's output load, hold at the chip read from the
-early views is not optimistic beyond that. The check also reports that ``scan_en`` and ``vz_data[2]`` have no timing
-arc in either the block or the views, and that the LEF has all 229 netlist ports as pins with both supplies on M8.
+A negative difference means that the view is earlier than the block. Every clock-to-output figure, latest and
+earliest, lies within 0.001 ps of the block's own at every corner. The check also reports that ``scan_en`` and
+``vz_data[2]`` have no timing arc in either the block or the views, and that the LEF has all 229 netlist ports as pins
+with both supplies on M8.
 
 Placement in the chip
 ---------------------
@@ -340,10 +341,12 @@ Resets
 ------
 
 Each reset pin is asynchronous and active low, and is synchronised inside into its own clock domain. At power-up all
-three are asserted together with every clock running, because every register resets synchronously and the regional
-clock gates are held open only while clk_syn is in reset. The four-state run holds them for 100 ns (ten ``clk_ring``
-cycles), and in run 020 it found no control output unknown after their release. The chip should hold them at least
-that long. They may be released in any order.
+three are asserted together with every clock running, because every register resets synchronously and the regional clock
+gates are held open only while clk_syn is in reset. The four-state run holds them for 100 ns (ten ``clk_ring`` cycles),
+and in run 020 it found no control output unknown after their release. The chip should hold them at least that long.
+They may be released in any order. The block's constraints take the three reset pins as asynchronous in both modes. Each
+pin's path to the first stage of its synchroniser is bounded (1 ns in the functional mode, one 10 ns cycle in the shift
+mode) and has no hold check, since that stage has no hold requirement against an asynchronous edge.
 
 Afterwards each reset can be asserted alone. The block drops ``cmd_ready`` before it resets the logic behind the
 command port and raises it last on release, so the sequencer needs no reset order of its own. What each reset does to
@@ -425,17 +428,14 @@ The chains are stitched by placement, so these lengths can change with every run
 writes its list of chains next to the database, and ``scripts/scan_chain_lengths.py`` turns that list into the lengths
 that the tester needs.
 
-For shift the tester holds ``scan_en`` high, which puts every scan flop on its scan input and opens every regional
-clock gate, and keeps the three resets high. It drives ``clk_syn``, ``clk_seq`` and ``clk_ring`` from one 100 MHz
-source, since the shift constraints (``pms_shift.sdc``) time the three domains as synchronous. They give every input
-and output 4.0 ns outside the block in the 10 ns cycle, counted from each clock's mean arrival over all its registers.
-The reset pins are among those inputs, and in run 020 their paths into the synchronisers' first stage missed hold by up
-to 22.9 ps at SS in this mode, because the first stage is clocked after the mean and the shift constraints, unlike the
-functional ones, give the resets no hold exception. The resets are held high through shift, so no such path switches,
-but the sign-off counts the miss until the shift constraints change. A full load of the longest chain takes 566 cycles
-(5.66 us). ``make scan-shift`` shifted a random pattern through all 16 chains of run 020's routed netlist (598 shift
-cycles at 10 ns), and its self-test failed every chain when each length was given one too long. The specification has
-no capture mode, so capture at any speed has not been constrained or checked.
+For shift the tester holds ``scan_en`` high, which puts every scan flop on its scan input and opens every regional clock
+gate, and keeps the three resets high. It drives ``clk_syn``, ``clk_seq`` and ``clk_ring`` from one 100 MHz source,
+since the shift constraints (``pms_shift.sdc``) time the three domains as synchronous. They give every input and output
+4.0 ns outside the block in the 10 ns cycle, counted from each clock's mean arrival over all its registers. The reset
+pins are the exception, since they are asynchronous here as in the functional mode (see Resets). A full load of the
+longest chain takes 566 cycles (5.66 us). ``make scan-shift`` shifted a random pattern through all 16 chains of run
+020's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length was given one
+too long. The specification has no capture mode, so capture at any speed has not been constrained or checked.
 
 SRAM views
 ----------
