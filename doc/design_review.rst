@@ -6,8 +6,8 @@ and the plan. They worked concrete cases through it (ordinary operation; limits,
 reported only faults that they could show with a failing case. A second reading of the plan and the requirements
 later added the cases marked SR. Each row gives the failing case, its severity, the fix now in the specification or
 the plan, and the test or run in this repository that covers it. Bench runs are named by their plusargs. Every bench
-named below also passed in the sign-offs of runs 008 and 010, on the RTL and as gate-level simulations of the synthesized and
-routed netlists, each from three random starting states and from all ones.
+named below also passed in the sign-offs of runs 008, 010 and 020, on the RTL and as gate-level simulations of the
+synthesized and routed netlists, each from three random starting states and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +54,9 @@ routed netlists, each from three random starting states and from all ones.
      - medium
      - clk_syn loads a clk_seq value on the unaligned edge after its launch, and clk_seq reads clk_syn registers loaded
        on unaligned edges.
-     - bench ``test=latency_malformed``; sign-off timing in runs 008, 010, 015 and 017, where the functional SDC has
-       no exception between the two clocks: both directions met setup at SS, TT and FF and hold at FF (run 017: worst
-       +84.0 ps setup at SS, +7.7 ps hold at FF)
+     - bench ``test=latency_malformed``; sign-off timing in runs 008, 010, 015, 017 and 020, where the functional SDC
+       has no exception between the two clocks: both directions met setup at SS, TT and FF and hold at FF (run 020:
+       worst +82.2 ps setup at SS from clk_syn to clk_seq, +10.9 ps hold at FF from clk_seq to clk_syn)
    * - DR-07
      - Malformed pulse commands reserved a report entry and were dropped at dispatch, so eight of them blocked
        ``cmd_ready`` for good.
@@ -81,9 +81,10 @@ routed netlists, each from three random starting states and from all ones.
        registers never see their synchronous reset.
      - high
      - Every regional gate is forced open while clk_syn is in reset.
-     - ``make four-state`` on the RTL (no control output unknown after any reset; its self-test fails a design whose
-       gates never open); sign-off gate-level simulation of the synthesized and routed netlists in run 008, every bench
-       passing from three random starts and from all ones, and again on the netlists of runs 015 and 017
+     - ``make four-state`` on the RTL (no control output unknown after any reset in run 020; its self-test fails a
+       design whose gates never open); sign-off gate-level simulation of the synthesized and routed netlists in run
+       008, every bench passing from three random starts and from all ones, and again on the netlists of runs 015, 017
+       and 020
    * - DR-11
      - 340 x 68 um at 52% leaves almost nothing for logic once 12,800 scan flops are counted.
      - high
@@ -102,10 +103,10 @@ routed netlists, each from three random starting states and from all ones.
      - Clocking the SRAMs 50 ps early uses most of the skew limit and leaves almost no SRAM input hold at FF.
      - medium
      - SRAM clock pins at their region's mean arrival; flops that drive SRAMs are not SLVT; hold buffers budgeted.
-     - ``make clock-report`` on the routed block (run 017): every SRAM clock pin within 7.2 ps of the mean of its
-       region's gated registers at SS; sign-off hold at FF (run 017): every SRAM input met, worst +4.8 ps at channel
-       0's sine memory write enable.
-       That margin rests on the memories' typical-only view, so it is an estimate.
+     - ``make clock-report`` on the routed block (run 020): every SRAM clock pin within 12.6 ps of the mean of its
+       region's gated registers at SS, the farthest in channel 3; sign-off hold at FF (run 020): every SRAM input met,
+       worst +3.2 ps at channel 3's coefficient memory write data (``wd_in[54]``). That margin rests on the memories'
+       typical-only view, so it is an estimate.
    * - SR-1
      - Two commands of one channel with the same start cycle (d = 2 then d = 0 one ``clk_seq`` cycle later): the second
        replaces the first, which never ends or reports, so its credit leaks for good.
@@ -162,7 +163,7 @@ parts were reviewed in the same way, from the requirements and the plan alone.
      - The plan's floorplan section describes the regions, their members and what stays free (the wake counters, the
        gates, the shared logic, the ring's registers and every buffer), and the trunk paragraph gives the gates as
        built. The enable from a wake counter in the shared region to its gate is checked at every gate.
-     - runs/019 (placement figures), ``make clock-report`` (gate enable slack)
+     - run 019 (placement figures), ``make clock-report`` (gate enable slack)
    * - PR-2
      - The core is 408.186 um wide, one site less than the die less two 1.08 um margins (408.24 um), so the east
        margin is 1.134 um and the pin plan's middles sit 25 nm west of the die's.
@@ -188,7 +189,8 @@ parts were reviewed in the same way, from the requirements and the plan alone.
      - ``make scan-shift``
    * - PR-6
      - The flux outputs are budgeted from a mean arrival, and the integration notes did not say whether it is one
-       mean for the whole clock or one per channel, while the channels' own means differ by up to 12.9 ps.
+       mean for the whole clock or one per channel, while the channels' own means differ by up to 19.0 ps at SS
+       (run 020).
      - low
      - The integration notes say that the SDC counts the 400 ps from clk_syn's mean arrival over all its registers,
        one figure for all four channels, and give each channel's own mean beside it.
