@@ -7,12 +7,12 @@ beyond the interface specification.
 
 Every figure below comes from run 020, one ``make signoff`` from an empty build folder at commit 328c372. That commit
 has the fixed pin plan, each channel placed in its own region, SLVT buffers and gates on the clock trunk and trees, and
-an early timing view beside the late one at each corner. In run 020, timing in the functional mode met setup and hold
-at every corner, and the project's own checks on the routed block passed (scan shift, four-state simulation, clock
-report, gate check, block figures and power windows). Two changes made after the run leave its layout as it is. The
-shift constraints now take the reset ports as asynchronous, as the functional ones do, and ``make views`` corrects the
-clock-to-output tables for the resistance of the pin wires (see Views). With the new shift constraints, the sign-off
-on run 020's build failed only on ``rebuilt``, the comparison of the committed views with those that the run built. The
+an early timing view beside the late one at each corner. In run 020, timing in the functional mode met setup and hold at
+every corner, and of the project's own checks on the routed block, the scan shift, four-state simulation, clock report,
+gate check, block figures and power windows passed. Two changes made after the run leave its layout as it is. The shift
+constraints now take the reset ports as asynchronous, as the functional ones do, and ``make views`` corrects the
+clock-to-output tables for the resistance of the pin wires (see Views). With the new shift constraints, the sign-off on
+run 020's build failed only on ``rebuilt``, the comparison of the committed views with those that the run built. The
 views check passes at all three corners on run 020's views as committed.
 
 Views
