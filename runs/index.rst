@@ -221,3 +221,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      -
      -
      - `019-channel-regions.rst`
+   * - 020
+     - 328c372
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (101 min); SIGNOFF FAIL on shift-mode hold
+       at the reset pins, the committed views and the recorded figures; views check failed on the flux pins' wire
+     - +75.8 (signoff slack)
+     - 0
+     - +3.2 (FF, func); -22.9 (shift)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,831
+     - `020-regions-routed.rst`

@@ -74,8 +74,8 @@ proc output_arrivals {} {
 
 # Arrivals at the SDC's output load of 10 fF. The model puts a net's whole
 # capacitance at its driver, so its tables miss the delay that the pin
-# wire's resistance adds into the chip's load: 4 ps on a flux pin 44 um of
-# wire from its output buffer (run 020). Each clock-to-output table is
+# wire's resistance adds into the chip's load: 6 to 8 ps on the flux pins
+# farthest from their output buffers, up to 63 um (run 020). Each clock-to-output table is
 # corrected below by these arrivals, in proportion to the load beyond the
 # pin's own capacitance.
 set sdc_load 10.0
