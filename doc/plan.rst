@@ -165,10 +165,12 @@ over the timed paths between the two clocks. Both skews are judged at SS and at 
 this way on the routed block.
 
 The built trunk differs from this plan in three ways. The pin drives the centre buffer of the spine directly, without
-a root buffer. Each gate stands at the middle of its registers' span rather than at its region's centre, because the
-placer spreads channels 0 and 3 towards the middle of the block. The branches are balanced by pads on the global
-route's wires (see Clock trunk). The built clk_syn skew at SS, 65.2 ps in run 017 (68.4 ps with the derate), is over
-this plan's 60 ps budget and within the specification's 80 ps.
+a root buffer. Each gate stands at the middle of its registers' span, which with the channels held in their regions
+lies within 1.5 um of the region's centre. The branches are balanced by pads on the global route's wires (see Clock
+trunk). Every clock cell that the trunk script and the tree builder place is SLVT: with the gates out at the region
+centres, the spine reaches 158 um from the centre to the outer gates, and in LVT clk_syn insertion came to 350.7 ps on
+the tree's estimate (runs/019). In run 020 clk_syn insertion at SS is 287.4 ps with the derate (273.7 ps without), and
+clk_syn skew is 34.9 ps at SS and 43.0 ps at FF, within this plan's 60 ps budget.
 
 The SRAM clock pins need the macros' 50 ps of hold at FF. Clocking them at their region's mean arrival rather than
 early keeps the skew budget, so the flops that drive SRAM inputs stay out of SLVT, and one or two hold buffers per

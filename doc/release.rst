@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of the pms hard macro is the block of run 021. One ``make signoff`` built it from an empty build folder
+in a fresh checkout at commit 6a35629 and ended SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults), with every project check on the routed
+block passing, the new gate check among them. ``signoff run signoff/pms.toml --release`` on the same build then ended
+SIGNOFF PASS as well. Run 021 repeated run 020, which built the same stage inputs at 328c372 and whose corrected
+views and recorded figures were committed at 6a35629. Every database from global placement to the final one came out
+the same byte for byte. The tag ``v1.3`` marks the commit that records the release.
+
+Changes against release 1.2:
+
+- **Pins.** Every signal pin has a fixed position, computed by ``flow/scripts/pins.tcl`` from the outline and the
+  regions, and the CI floorplan check holds each placed pin to it. The resets moved from the west edge to the north
+  edge beside the clocks, ``ring_out`` stands at the heights of ``ring_in``, and each channel's flux pins are centred
+  under its region at a 0.96 um pitch. The integration notes give the pin table, the gap that the chip must leave
+  between copies (1.68 um at least) and the grid a copy's origin must fall on. The LEF changed accordingly.
+- **Placement.** Each channel's datapath is held in its own placement region during global placement (runs/019), so
+  99% of each channel's cells lie in its own strip, against 52% to 93% in release 1.2. The regional gates now stand
+  at their region centres.
+- **Clock cells.** The trunk's buffers and gates, the SRAM clock buffers and the tree builder's buffer are SLVT (0.8%
+  of the cells), since in LVT the longer spine put clk_syn insertion over 350 ps on the tree's estimate.
+- **Timing views.** Each corner has an early view (``pms_SS_early.lib``, ``pms_TT_early.lib``,
+  ``pms_FF_early.lib``) beside the late one, which the chip reads with ``read_liberty -min``, so that hold at the chip
+  uses the block's earliest arrivals. Every clock-to-output table is corrected at the SDC's load for the pin wire's
+  resistance. ``make views-check`` compares both the earliest and the latest arrival at every output.
+- **Constraints.** The shift SDC treats the reset ports as asynchronous inputs, as the functional SDC does.
+- **Checks.** ``make gate-check`` checks on the workload that each regional gate closes in the idle window and opens
+  for its channel's commands, on the RTL in CI and on the routed netlist in ``make routed-checks``. It catches the
+  three mutants that only changed power. The clock report's root stage now holds the drop and the centre buffer.
+
+Setup slack at SS went from +38.5 to +75.8 ps, hold at FF from +2.8 to +3.2 ps and at SS from +3.7 to +12.7 ps,
+clk_syn insertion at SS from 328.5 to 287.4 ps with the derate, clk_syn skew at SS from 68.4 to 36.7 ps and the
+idle share from 12.10% to 13.07%, all within their limits.
+
+The deliverables are those of release 1.1 (see the table under Release 1.1), with the three early timing views
+committed under ``views/`` beside the late ones.
+
+SHA-256 of the views that run 021 built:
+
+.. code-block:: text
+
+   d63dbb3fab6e2509eb0757236fc5000c0f11ef159ab6d8e2e7548a2fab553178  pms.gds
+   141e597a003f8056f9b6b98ccb150610e110082803f041c4d2c7fcb60662768e  pms.v
+   c207458f862fa4b5dbe4455f5005a977015b671e39d3cb8199937e7bae4d9a81  pms_SS.spef
+   19d3434cf6e854998d6c6cef909e61b906e85042a87405bd6a1d032a39186cda  pms_TT.spef
+   2aefd6a977162cb206e13fea67c460e0d6d8974c543fd818869b599b297ffd30  pms_FF.spef
+   1c05b759bacb5a82108be4d19ad792ef2553e142f2f19f15c8113e47b44f288e  pms.lef
+   c3706c40982a08649bb2638302902da78818480833d4d8e1283472eecd2de05e  pms_SS.lib
+   8ac02f02596ecad874844baf22ae090271820985841a957ad1528ae9e4d44550  pms_TT.lib
+   887d66e34e6940f0dade53a8beab242b14b17068eb3a4a527cce545abe75acac  pms_FF.lib
+   f200eb9a9bb7434730d6ee5a6e9510f791e27ba8ac2778898bbad0299a3a3c6b  pms_SS_early.lib
+   bee220ca5e6a3adff389eff866ad9351e228706ceac6a4f3c811f1858ef4d397  pms_TT_early.lib
+   5801af9a3c67cb962467a715d4170cff6a26b2ba81a5a9fa2e4f6d24a6c1c94a  pms_FF_early.lib
+
+The GDS and SPEF writers stamp the time of writing into their files, and neither can be set from the flow to leave it
+out, so two builds of the same block give different checksums for these two kinds of file. In the GDS the
+modification and access dates of the BGNLIB record and of every BGNSTR record differ (178 records, 1,068 bytes between
+runs 017 and 018), and in each SPEF file the ``*DATE`` line. Nothing else differed between runs 017 and 018, and
+KLayout's ``strmcmp`` found their geometry equal. The checksums below leave the dates out. For the GDS, the 24 date
+bytes of each BGNLIB and BGNSTR record are set to zero before hashing:
+
+.. code-block:: text
+
+   python3 - pms.gds <<'END'
+   import hashlib, struct, sys
+   data = bytearray(open(sys.argv[1], "rb").read())
+   offset = 0
+   while offset + 4 <= len(data):
+       length, kind = struct.unpack_from(">HB", data, offset)
+       if length < 4:
+           break
+       if kind in (0x01, 0x05):
+           data[offset + 4:offset + 28] = bytes(24)
+       offset += length
+   print(hashlib.sha256(data).hexdigest())
+   END
+
+For a SPEF file the date line is left out: ``grep -v '^\*DATE ' pms_SS.spef | sha256sum``. The three SPEF files hold
+the same extraction, since the kit's RC rules have one model.
+
+.. code-block:: text
+
+   c2149a9064dcba13518926553e47a3e374d67754ba0c440939507c1f8db0d20f  pms.gds, dates zeroed
+   239883e8a2277a5016394b7b995527bfbf3d568f4c4c4cdb2811d36b301853fa  pms_SS.spef, pms_TT.spef, pms_FF.spef, without the *DATE line
+
+Nothing is open in the sign-off. The figures that depend on the SRAMs (their timing, hold at their inputs, their power
+and the IR drop) rest on typical-only views and on the specification's macro powers, so they are estimates. Hold inside
+the block keeps +3.2 ps at FF, little for the chip's own variation there. The platform puts the fill and decap cells
+of every loaded threshold voltage in its fill list, so 1,195 of the block's fill and decap cells are SLVT. They are
+left out of the SLVT share and add leakage.
+
 Release 1.2
 -----------
 

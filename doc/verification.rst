@@ -191,7 +191,8 @@ rules:
 At least 1,000 idle-window edges must be judged for each gate, so a workload that never reaches a settled idle window
 fails, as do a missing netlist, simulator or gate, an unreadable log line and a bench run without BENCH PASS.
 
-On the release 1.2 block (run 018, its ``6_final.v``) and on the RTL, the check gives the same figures:
+On the release 1.2 block (run 018, its ``6_final.v``) and on the RTL, the check gives the same figures. On the
+release 1.3 block (run 021) it passed as well, and its self-test caught all three mutants:
 
 .. list-table::
    :header-rows: 1

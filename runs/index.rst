@@ -232,3 +232,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,831
      - `020-regions-routed.rst`
+   * - 021
+     - 6a35629
+     - GDS, whole sign-off, one ``make signoff`` from an empty build folder (101 min); **SIGNOFF PASS**, every project
+       check passed. Every database from global placement to the final one equals run 020's byte for byte. Release 1.3
+     - +75.8 (signoff slack)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,831
+     - `021-release.rst`
