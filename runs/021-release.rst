@@ -13,4 +13,5 @@ script, the committed views and recorded figures, and documents. It took 101 min
   the gate check with all three mutants caught, block figures, power windows (13.07%) and the views check at SS, FF
   and TT, each with its self-test.
 - The figures are those of run 020 (runs/020). ``make handoff`` copied the hand-off reports from this build.
-- ``signoff run signoff/pms.toml --release`` was started on this build; its result is given in the release notes.
+- ``signoff run signoff/pms.toml --release`` on this build ended SIGNOFF PASS (30 passed), the record check among
+  them (20 of 20 figures within their windows).
