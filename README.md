@@ -13,7 +13,7 @@ ring loads the tables and settings. The routed block has 79,052 cells and 12 SRA
 
 Release 1.3 is the block of run 021. One `make signoff` built it from an empty build folder in a fresh clone at
 commit 6a35629 and ended **SIGNOFF PASS** (30 passed; not applicable: frozen, antenna, levels, faults), and every project check on the routed block passed, the
-gate check among them (runs/021). Run 021 repeated
+gate check among them (runs/021). `signoff run signoff/pms.toml --release` on that build passed too. Run 021 repeated
 run 020, an earlier build of the same stage inputs at 328c372, with every stage's database the same byte for byte,
 and `runs/signoff.csv` holds the figures of that block. The tag `v1.3` marks the commit that records the release, and
 the release notes (`doc/release.rst`) list the changes against release 1.2 and the checksums of the deliverables.
