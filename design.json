@@ -87,6 +87,7 @@
       "+test=reset_phases",
       "+test=review_cases",
       "+test=preempt_ring",
+      "+test=status",
       "+test=random"
     ]
   },

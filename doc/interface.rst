@@ -320,6 +320,10 @@ Address map
      - ``ERRORS``
      - read, write
      - bits [15:0] count malformed commands and stop at 65,535; any write clears the count
+   * - 0x0002
+     - ``STATUS``
+     - read
+     - bit c is 1 while channel c is busy (see below); bits [63:N] are 0
    * - 0x1c00
      - ``FTW``
      - read, write
@@ -355,15 +359,37 @@ Address map
 
 Here c is the address's bits [11:8]. Channel number 0xf writes every channel at once (the same sine table in every
 channel is the usual case); a read of channel 0xf is an address error. Every other address, a channel >= N, and a
-write to ``ID`` give an address error. Reads return the value zero-extended to 64 bits, and writes take the low bits of
-the data. The settings registers are shadow registers. Writes to them are always performed and take effect at the
-channel's next command start (see `Commands`_), except that the shadow bias sets the idle code at once.
+write or broadcast write to ``ID`` or ``STATUS`` give an address error. Reads return the value zero-extended to 64
+bits, and writes take the low bits of the data. The settings registers are shadow registers. Writes to them are
+always performed and take effect at the channel's next command start (see `Commands`_), except that the shadow bias
+sets the idle code at once.
 
-Tables are single-port memories that the channels read while they play. A table access of a channel that has a pulse
-accepted and not yet finished at ``flux_code`` is refused at once with the busy status, and nothing is written. So
-tables are loaded while their channel is idle. A write to channel 0xf is refused if any channel is busy. If a pulse
-command reaches one of the channels at about the same time, that channel may refuse while the others take the write,
-and the status is then busy. Registers are always accessible.
+Tables are single-port memories that the channels read while they play, so a channel is busy while it has a pulse
+accepted and not yet finished at ``flux_code``. In clk_syn cycles, a pulse accepted at edge T keeps its channel busy
+from cycle T + 2, when the command has reached the channel, through cycle s0 + n - 1, which carries its last sample.
+Here n counts the samples that the pulse actually emits, so a pulse cut by the next one ends at the new pulse's s0 - 1
+and the channel stays busy across the cut. Frame steps and malformed commands make no channel busy, and a reset of
+clk_syn ends every busy span.
+
+A table access of a busy channel is refused at once with the busy status, and nothing is written. So tables are loaded
+while their channel is idle. A write to channel 0xf is refused if any channel is busy. If a pulse command reaches one of
+the channels at about the same time, that channel may refuse while the others take the write, and the status is then
+busy. Registers are always accessible.
+
+``STATUS`` lets software see in one read which channels are busy, instead of learning it from a refused table access.
+Bit c is 1 if channel c is busy in the clk_syn cycle that the read takes. A ring access is decided at a clk_ring edge
+but acts in clk_syn only after the bridge's synchroniser, so the read takes one cycle that begins more than 13 ns and
+at most 16 ns after the clk_ring edge that registers byte 12. Which of these cycles it is depends on the phase between
+the clocks, and the last one allows for a synchroniser that resolves a cycle late. A table access decided at the same
+edge checks the cycles that begin more than 12 ns and at most 15 ns after it, and is refused if its channel is busy in
+any of them. A ``STATUS`` read and a table access of the same channel, in neighbouring packets for example, therefore
+agree whenever the channel's busy state holds from the first cycle that either of them may check to the last.
+
+As an example, take a ``STATUS`` read whose byte 12 is registered at 9,644.3 ns. It takes cycle 9,658, 9,659 or 9,660.
+A pulse of channel 0 accepted at T = 9,654 is busy from cycle 9,656, and bit 0 reads 1. With T = 9,658 the channel is
+busy from cycle 9,660, and bit 0 may read either way. With T = 9,660 it reads 0. At the end of a pulse, bit 0 reads 0
+if the last sample is in cycle 9,657 or earlier, either way if it is in cycle 9,658 or 9,659, and 1 if it is in cycle
+9,660 or later.
 
 Where requests meet
 -------------------
@@ -388,6 +414,13 @@ Where requests meet
    * - ring table access and a pulse command to the same idle channel at about the same time
      - order free: the access is either performed before the pulse's first read, and the pulse uses the new contents, or
        refused busy
+   * - ``STATUS`` read while a pulse of channel c is accepted, starts, is cut or ends
+     - bit c gives the busy state of the one cycle that the read takes; through a start delay, the first sample and a
+       cut the channel stays busy
+   * - ``STATUS`` read and a table access of one channel in neighbouring packets
+     - they agree unless the channel's busy state changes within the cycles that either of them may check
+   * - write or broadcast write to ``STATUS``
+     - address error; ``STATUS`` and every setting unchanged
    * - two ring accesses
      - performed one after the other in ring order; the ring never holds an access beyond its packet
    * - ring accesses against commands

@@ -9,10 +9,16 @@ found by running the model once against full tables, so the bench also passes fr
 compares ``flux_valid`` in every cycle and ``flux_code`` in every cycle that the specification defines, every
 ``ring_out`` byte, and every virtual-Z word in order.
 
+A ``STATUS`` bit may read either way when the channel's busy span begins or ends inside the read's window of cycles,
+so the vector file masks that bit of the expected byte. The bench also judges every ``STATUS`` read by itself, from the
+acceptance edges and sample counts of the pulses it has placed and the busy rule of the interface specification, and
+checks that a ``STATUS`` read and a table access in neighbouring packets agree wherever the busy state holds across
+both windows.
+
 Bench runs
 ----------
 
-Each run is named by its plusargs. The eleven runs take about 3 s together on this machine.
+Each run is named by its plusargs. The twelve runs take about 4 s together on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +55,12 @@ Each run is named by its plusargs. The eleven runs take about 3 s together on th
    * - ``test=preempt_ring``
      - preemption in the flat and falling parts, four reports ending in one cycle, ring address errors, broadcast,
        hop counts, cut packets
+   * - ``test=status``
+     - ``STATUS`` idle, with each channel playing alone, with all four and with two; 42 pulses, one channel at a time,
+       whose busy start (T + 2) lies at every offset from -5 to +3 cycles of a read's window, first sample from -2 to
+       +2 and end (s0 + n) from -4 to +2, at two clk_ring phases and every start delay; a pulse cut by the next one;
+       table accesses refused beside reads that show the channel busy and performed once it is idle; writes and
+       broadcast writes to ``STATUS`` (address error, value unchanged) and packets for other blocks
    * - ``test=random``
      - random legal and malformed traffic against the model, with ``vz_ready`` stalls and coefficients that saturate
 
@@ -246,3 +258,8 @@ Known gaps
 - Not tested: the partial all-channel table write that races a pulse, the window of eight ring cycles after a clk_syn
   reset in which an access may still be refused, ``ERRORS`` saturation at 65,535, and opcode bytes with bits [7:2] set.
 - The ring phase of each run is fixed in its vectors; another phase needs regenerated vectors.
+- A ``STATUS`` read may take any of three cycles, and in simulation the design takes the first or the second, never the
+  last. So a busy span whose start or end moves one cycle later fails the ``status`` run, but one that moves a cycle
+  earlier passes it. A copy of the RTL whose busy span ends with the last sample's C21 tag instead of the port register
+  passed every run.
+- ``STATUS`` is not read during a reset or in the eight ring cycles after one.

@@ -1,6 +1,7 @@
 """Reference model of the Juvisy-PMS block, exact per sample and per clk_syn cycle."""
 
 import bisect
+import math
 from dataclasses import dataclass, field
 
 NUM_CHANNELS = 4
@@ -10,6 +11,13 @@ ENVELOPE_SAMPLES = 1024
 FIFO_ENTRIES = 3 * NUM_CHANNELS
 MIN_PULSE = 4 * NUM_CHANNELS
 ID_VALUE = 0x504D5300
+ADDRESS_ID = 0x0000
+ADDRESS_ERRORS = 0x0001
+ADDRESS_STATUS = 0x0002
+
+# a STATUS read takes one clk_syn cycle that begins in (decision + 13, decision + 16] ns
+STATUS_EARLIEST = 13
+STATUS_LATEST = 16
 
 OPCODE_PULSE = 0
 OPCODE_FRAME_STEP = 1
@@ -111,7 +119,6 @@ def full_scale_sine_table():
     The quarter-wave store follows the DDFS of "A 1-Gb/s DDFS-based Baseband FDMA 8-Qubit
     Controller", section II.A.
     """
-    import math
     top = (1 << 18) - 1
     values = [round(top * math.sin(math.pi * i / 512)) for i in range(256)] + [top]
     return [sine_entry(values[i], values[i + 1] - values[i]) for i in range(256)]
@@ -320,11 +327,29 @@ class Block:
         return record
 
     def busy(self, channel, cycle):
-        """True while a pulse of the channel is accepted and not finished at flux_code."""
+        """True while a pulse of the channel is accepted and not finished at flux_code.
+
+        The span runs from cycle T + 2, when the command reaches the channel, to the last sample's cycle.
+        """
         for pulse in self.pulses:
-            if pulse.channel == channel and pulse.accept <= cycle <= pulse.end and not self.abandoned_before(pulse, cycle):
+            if (pulse.channel == channel and pulse.accept + 2 <= cycle <= pulse.end
+                    and not self.abandoned_before(pulse, cycle)):
                 return True
         return False
+
+    def status_read(self, decision):
+        """STATUS value and the mask of bits that may read either way, for a read decided at `decision` (ns)."""
+        first = math.floor(decision + STATUS_EARLIEST) + 1
+        last = math.floor(decision + STATUS_LATEST)
+        value = 0
+        unsure = 0
+        for channel in range(self.channels):
+            states = {self.busy(channel, cycle) for cycle in range(first, last + 1)}
+            if states == {True, False}:
+                unsure |= 1 << channel
+            elif True in states:
+                value |= 1 << channel
+        return value, unsure
 
     def abandoned_before(self, pulse, cycle, window=24):
         for assert_cycle, _ in self.syn_resets:
@@ -384,6 +409,10 @@ class Block:
 
         Returns the forwarded bytes (9-bit symbols) for a full 13-byte packet.
         """
+        return self.ring_answer(data, lo, hi, decision)[0]
+
+    def ring_answer(self, data, lo, hi, decision=None):
+        """Forwarded bytes, and for each byte the bits that may read either way."""
         hop = data[0] & 0xFF
         opcode = data[1] & 0x3
         address = data[2] << 8 | data[3]
@@ -392,16 +421,20 @@ class Block:
             value = value << 8 | byte
         out = list(data)
         out[0] = 0x100 | ((hop - 1) & 0xFF)
+        unsure = [0] * len(data)
         if opcode == RING_NOP or (opcode in (RING_READ, RING_WRITE) and hop != 0):
-            return out
+            return out, unsure
         status, read_value = self.access(opcode, address, value, lo, hi, decision)
         if opcode == RING_BROADCAST:
             out[12] = data[12] | status
-            return out
+            return out, unsure
         out[12] = status
         if opcode == RING_READ and status == STATUS_DONE:
             out[4:12] = [(read_value >> (8 * (7 - i))) & 0xFF for i in range(8)]
-        return out
+            if address == ADDRESS_STATUS:
+                bits = self.status_read(decision)[1]
+                unsure[4:12] = [(bits >> (8 * (7 - i))) & 0xFF for i in range(8)]
+        return out, unsure
 
     def access(self, opcode, address, value, lo, hi, decision=None):
         write = opcode in (RING_WRITE, RING_BROADCAST)
@@ -412,10 +445,12 @@ class Block:
 
         # address decode
         if space == 0:
-            if address == 0x0000 and not write:
+            if address == ADDRESS_ID and not write:
                 kind = "id"
-            elif address == 0x0001:
+            elif address == ADDRESS_ERRORS:
                 kind = "errors"
+            elif address == ADDRESS_STATUS and not write:
+                kind = "status"
             else:
                 return STATUS_ADDRESS_ERROR, 0
         elif space == 1:
@@ -443,6 +478,10 @@ class Block:
 
         if kind == "id":
             return STATUS_DONE, ID_VALUE + self.channels
+        if kind == "status":
+            if decision is None:
+                raise ValueError("a STATUS read needs the time of its decision")
+            return STATUS_DONE, self.status_read(decision)[0]
         if kind == "errors":
             for accept in self.error_log:
                 if lo - 100 <= accept <= hi + 100:

@@ -158,6 +158,7 @@ module pms #(
   logic [NUM_CHANNELS-1:0][15:0] shadow_ka;
   logic [NUM_CHANNELS-1:0][15:0] shadow_kb;
   logic [NUM_CHANNELS-1:0][3:0] shadow_shift;
+  logic [NUM_CHANNELS-1:0] pulsing;
 
   registers #(
     .NUM_CHANNELS(NUM_CHANNELS)
@@ -174,6 +175,7 @@ module pms #(
     .read_data(register_data),
     .errors_count(errors_count),
     .errors_clear(errors_clear),
+    .channel_pulsing(pulsing),
     .shadow_ftw(shadow_ftw),
     .shadow_bias(shadow_bias),
     .shadow_ka(shadow_ka),
@@ -214,7 +216,6 @@ module pms #(
   logic [NUM_CHANNELS-1:0] table_done;
   logic [NUM_CHANNELS-1:0] table_busy;
   logic [NUM_CHANNELS-1:0][63:0] table_rdata;
-  logic [NUM_CHANNELS-1:0] pulsing;
 
   ring_bridge #(
     .NUM_CHANNELS(NUM_CHANNELS)

@@ -41,6 +41,7 @@ package pms_pkg;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_ERRORS = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [31:0] ID_BASE = 32'h504d_5300;
 
   // ring packet

@@ -13,6 +13,7 @@ module pms_tb;
   localparam int MAX_SAMPLES = 1 << 17;
   localparam int MAX_PACKETS = 1024;
   localparam int MAX_EVENTS = 256;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
 
   // ports
   logic clk_syn = 1'b0;
@@ -128,10 +129,29 @@ module pms_tb;
   } report_t;
   report_t reports [$];
 
-  // expected ring output per clk_ring cycle: 0 exact, 1 exact or zero
+  // expected ring output per clk_ring cycle: 0 exact, 1 exact or zero; masked bits may read either way
   logic [8:0] ring_expect [MAX_RING];
   byte ring_loose [MAX_RING];
+  logic [8:0] ring_mask [MAX_RING];
   logic [8:0] ring_drive [MAX_RING];
+  logic [8:0] ring_seen [MAX_RING];
+  int packet_ending [MAX_RING];
+  int mask_count = 0;
+  int mask_ring [MAX_PACKETS];
+  logic [8:0] mask_bits [MAX_PACKETS];
+
+  // busy spans of accepted pulses, from T + 2 to the last sample; a clk_syn reset makes the rest unsure
+  int span_count [N];
+  int span_from [N][MAX_COMMANDS];
+  int span_to [N][MAX_COMMANDS];
+  int span_unsure [N][MAX_COMMANDS];
+
+  // STATUS reads and their neighbouring table accesses judged by the busy rule
+  int status_reads_wanted = 0;
+  int status_pairs_wanted = 0;
+  int status_reads = 0;
+  int status_either = 0;
+  int status_pairs = 0;
 
   // reset state seen by the checkers
   int syn_assert = -1;
@@ -204,6 +224,11 @@ module pms_tb;
           has_windows = 1'b1;
         end
         "L": latency_report = 1'b1;
+        "A": status = $fscanf(fd, "%d %d", status_reads_wanted, status_pairs_wanted);
+        "X": begin
+          status = $fscanf(fd, "%d %h", mask_ring[mask_count], mask_bits[mask_count]);
+          mask_count++;
+        end
         "C": begin
           status = $fscanf(fd, "%d %d %d %h %d %d %h %h", cmd_offer[command_count], value,
                            cmd_gap[command_count], cmd_word[command_count], cmd_kind[command_count],
@@ -283,15 +308,140 @@ module pms_tb;
 
   task automatic ring_step(int r);
     if (r < MAX_RING) begin
+      ring_seen[r] = ring_out;
       if (ring_loose[r] == 2) begin
       end else if (ring_loose[r] == 1) begin
         if (ring_out !== ring_expect[r] && ring_out !== 9'h000)
           fail($sformatf("ring_out in ring cycle %0d is %03x, expected %03x or 0", r, ring_out, ring_expect[r]));
-      end else if (ring_out !== ring_expect[r]) begin
+      end else if ((ring_out & ~ring_mask[r]) !== (ring_expect[r] & ~ring_mask[r])) begin
         fail($sformatf("ring_out in ring cycle %0d is %03x, expected %03x", r, ring_out, ring_expect[r]));
       end
+      if (packet_ending[r] > 0)
+        judge_packet(packet_ending[r] - 1);
       ring_in = ring_drive[r];
     end
+  endtask
+
+  // STATUS by the busy rule, read straight from the ports
+
+  function automatic logic [15:0] packet_address(int p);
+    return {packet_in[p][2][7:0], packet_in[p][3][7:0]};
+  endfunction
+
+  function automatic bit is_status_read(int p);
+    return packet_length[p] == 13 && packet_in[p][0] == 9'h100 && packet_in[p][1][1:0] == 2'd0 &&
+           packet_address(p) == ADDRESS_STATUS && packet_out[p][12] == 9'h001;
+  endfunction
+
+  // channels that a table access of ours addresses, or 0
+  function automatic logic [N-1:0] table_targets(int p);
+    logic [3:0] space;
+    logic [3:0] channel;
+    logic [1:0] opcode;
+    space = packet_in[p][2][7:4];
+    channel = packet_in[p][2][3:0];
+    opcode = packet_in[p][1][1:0];
+    if (packet_length[p] != 13 || space < 4'h2 || space > 4'h4 || packet_out[p][12][2])
+      return '0;
+    if (!(opcode == 2'd2 || (packet_in[p][0] == 9'h100 && opcode != 2'd3)))
+      return '0;
+    if (channel == 4'hf)
+      return '1;
+    return int'(channel) < N ? N'(1) << channel : '0;
+  endfunction
+
+  function automatic real decision_cycle(int p);
+    return ring_edge(packet_ring[p] + 13) / period;
+  endfunction
+
+  // 0 idle, 1 busy, 2 either, over every cycle from first to last
+  function automatic int busy_over(logic [N-1:0] channels, int first, int last);
+    bit seen_busy;
+    bit seen_idle;
+    seen_busy = 1'b0;
+    seen_idle = 1'b0;
+    for (int k = first; k <= last; k++) begin
+      int state;
+      state = 0;
+      for (int c = 0; c < N; c++)
+        if (channels[c])
+          for (int i = 0; i < span_count[c]; i++)
+            if (k >= span_from[c][i] && k <= span_to[c][i]) begin
+              if (k >= span_unsure[c][i])
+                state = state == 1 ? 1 : 2;
+              else
+                state = 1;
+            end
+      if (state != 0) seen_busy = 1'b1;
+      if (state != 1) seen_idle = 1'b1;
+    end
+    return seen_busy && seen_idle ? 2 : seen_busy ? 1 : 0;
+  endfunction
+
+  function automatic logic [63:0] seen_data(int p);
+    logic [63:0] value;
+    for (int b = 4; b < 12; b++)
+      value = {value[55:0], ring_seen[packet_ring[p] + b + 16][7:0]};
+    return value;
+  endfunction
+
+  task automatic judge_packet(int p);
+    int q;
+    int status_packet;
+    int table_packet;
+    logic [N-1:0] targets;
+    logic [63:0] value;
+    bit refused;
+    int first;
+    int last;
+    int state;
+    if (is_status_read(p)) begin
+      value = seen_data(p);
+      first = int'($floor(decision_cycle(p) + 13.0)) + 1;
+      last = int'($floor(decision_cycle(p) + 16.0));
+      status_reads++;
+      if (ring_seen[packet_ring[p] + 28] !== 9'h001)
+        fail($sformatf("STATUS read at ring cycle %0d: status %03x", packet_ring[p], ring_seen[packet_ring[p] + 28]));
+      if (value[63:N] !== '0)
+        fail($sformatf("STATUS read at ring cycle %0d: %016x has bits above channel %0d", packet_ring[p], value,
+                       N - 1));
+      for (int c = 0; c < N; c++) begin
+        state = busy_over(N'(1) << c, first, last);
+        if (state == 2)
+          status_either++;
+        else if (value[c] !== state[0])
+          fail($sformatf("STATUS bit %0d is %b for the cycles %0d to %0d, expected %0d", c, value[c], first, last,
+                         state));
+      end
+    end
+
+    // a STATUS read and a table access in neighbouring packets agree while the busy state holds across both
+    q = p - 1;
+    if (q < 0 || packet_ring[p] != packet_ring[q] + 13)
+      return;
+    if (is_status_read(p) && table_targets(q) != '0) begin
+      status_packet = p;
+      table_packet = q;
+    end else if (is_status_read(q) && table_targets(p) != '0) begin
+      status_packet = q;
+      table_packet = p;
+    end else
+      return;
+    targets = table_targets(table_packet);
+    first = int'($floor((decision_cycle(q) + 12.0))) + 1;
+    last = int'($floor(decision_cycle(p) + 16.0));
+    if (busy_over(targets, first, last) == 2)
+      return;
+    value = seen_data(status_packet);
+    refused = ring_seen[packet_ring[table_packet] + 28][1] &&
+              !(packet_in[table_packet][1][1:0] == 2'd2 && packet_in[table_packet][12][1]);
+    status_pairs++;
+    if (refused && !(|(value[N-1:0] & targets)))
+      fail($sformatf("table access at ring cycle %0d refused busy, but STATUS at ring cycle %0d reads %x",
+                     packet_ring[table_packet], packet_ring[status_packet], value[N-1:0]));
+    if (!refused && |(value[N-1:0] & targets))
+      fail($sformatf("table access at ring cycle %0d not refused, but STATUS at ring cycle %0d reads %x",
+                     packet_ring[table_packet], packet_ring[status_packet], value[N-1:0]));
   endtask
 
   // resets
@@ -392,6 +542,10 @@ module pms_tb;
       end
     end
     accepted_at[channel] = accept;
+    span_from[channel][span_count[channel]] = accept + 2;
+    span_to[channel][span_count[channel]] = start + cmd_length[index] - 1;
+    span_unsure[channel][span_count[channel]] = MAX_CYCLES;
+    span_count[channel]++;
     if (latency_report)
       $display("command %0d channel %0d delay %0d accepted at cycle %0d, first sample expected at %0d",
                index, channel, delay, accept, start);
@@ -417,6 +571,13 @@ module pms_tb;
     for (int c = 0; c < N; c++)
       for (int s = when; s < MAX_CYCLES; s++)
         expect_kind[c][s] = 0;
+    for (int c = 0; c < N; c++)
+      for (int i = 0; i < span_count[c]; i++)
+        if (span_to[c][i] >= when - RESET_WINDOW) begin
+          span_unsure[c][i] = span_from[c][i] > when - RESET_WINDOW ? span_from[c][i] : when - RESET_WINDOW;
+          if (span_to[c][i] > when)
+            span_to[c][i] = when;
+        end
     if (reports.size() > 0 && (reports[0].offered || reports[0].first_taken))
       kept.push_back(reports[0]);
     for (int i = 0; i < reports.size(); i++)
@@ -674,14 +835,22 @@ module pms_tb;
       ring_expect[r] = 9'h000;
       ring_drive[r] = 9'h000;
       ring_loose[r] = 0;
+      ring_mask[r] = 9'h000;
+      packet_ending[r] = 0;
     end
-    for (int p = 0; p < packet_count; p++)
+    for (int p = 0; p < packet_count; p++) begin
       for (int b = 0; b < packet_length[p]; b++) begin
         if (packet_ring[p] + b + 16 < MAX_RING) begin
           ring_drive[packet_ring[p] + b] = packet_in[p][b];
           ring_expect[packet_ring[p] + b + 16] = packet_out[p][b];
         end
       end
+      if (packet_ring[p] + packet_length[p] + 15 < MAX_RING)
+        packet_ending[packet_ring[p] + packet_length[p] + 15] = p + 1;
+    end
+    for (int i = 0; i < mask_count; i++)
+      if (mask_ring[i] < MAX_RING)
+        ring_mask[mask_ring[i]] = mask_bits[i];
     for (int i = 0; i < reset_count; i++)
       if (reset_which[i] == 2 && reset_level[i] == 0)
         for (int j = i + 1; j < reset_count; j++)
@@ -700,9 +869,11 @@ module pms_tb;
     load_vectors();
     if ($value$plusargs("ring_phase_ps=%d", base_phase_ps)) begin
     end
-    for (int c = 0; c < N; c++)
+    for (int c = 0; c < N; c++) begin
+      span_count[c] = 0;
       for (int s = 0; s < MAX_CYCLES; s++)
         expect_kind[c][s] = 0;
+    end
     plan_ring();
     $display("test %s: %0d commands, %0d packets, %0d cycles", test_name, command_count, packet_count, end_cycle);
     loaded = 1'b1;
@@ -720,6 +891,12 @@ module pms_tb;
     if (reports.size() > 0)
       fail($sformatf("%0d reports never arrived, first from channel %0d with last sample %0d (%07x %07x)",
                      reports.size(), reports[0].channel, reports[0].last, reports[0].word0, reports[0].word1));
+    if (status_reads > 0)
+      $display("STATUS reads judged %0d (bits either way %0d), beside a table access %0d", status_reads, status_either,
+               status_pairs);
+    if (status_reads < status_reads_wanted || status_pairs < status_pairs_wanted)
+      fail($sformatf("judged %0d STATUS reads and %0d pairs, expected at least %0d and %0d", status_reads, status_pairs,
+                     status_reads_wanted, status_pairs_wanted));
     if (has_windows) begin
       rate = full_samples / ((full_end - full_start) * period);
       $display("FIGURE sample_rate_gsps %0.3f", rate);

@@ -169,3 +169,90 @@ def test_ring_packets():
     assert block.ring_packet(busy, 2100, 2180)[12] == pm.STATUS_BUSY
     with pytest.raises(pm.Ambiguous):
         block.ring_packet(busy, 2180, 2260)
+
+
+def status_packet(opcode=pm.RING_READ, hop=0, value=0, status=0):
+    return ([0x100 | hop, opcode, pm.ADDRESS_STATUS >> 8, pm.ADDRESS_STATUS & 0xFF]
+            + [(value >> (8 * (7 - i))) & 0xFF for i in range(8)] + [status])
+
+
+def packet_value(symbols):
+    value = 0
+    for symbol in symbols[4:12]:
+        value = value << 8 | symbol
+    return value
+
+
+def read_status(block, decision):
+    out, unsure = block.ring_answer(status_packet(), 0, 0, decision)
+    assert out[12] == pm.STATUS_DONE
+    return packet_value(out), packet_value(unsure)
+
+
+def check_status_edges(block):
+    # channel 2 accepted at 1000 is busy from 1002; 16 samples from 1022, the last in cycle 1037
+    block.command(1000, Command(channel=2, half=4, flat=8, amplitude=0x100))
+    # a read decided at d takes one of the cycles from floor(d + 13) + 1 to floor(d + 16)
+    expected = [
+        (985.5, 0, 0),     # 999 to 1001
+        (986.5, 0, 4),     # 1000 to 1002
+        (987.0, 0, 4),     # 1001 to 1003
+        (988.5, 4, 0),     # 1002 to 1004
+        (1007.3, 4, 0),    # 1021 to 1023, around the first sample
+        (1021.5, 4, 0),    # 1035 to 1037, up to the last sample
+        (1022.5, 0, 4),    # 1036 to 1038
+        (1023.9, 0, 4),    # 1037 to 1039
+        (1024.5, 0, 0),    # 1038 to 1040, ended
+    ]
+    for decision, value, unsure in expected:
+        assert read_status(block, decision) == (value, unsure), decision
+
+
+def test_status_edges():
+    check_status_edges(loaded_block())
+
+
+def test_status_check_catches_span_from_acceptance(monkeypatch):
+    def busy_from_acceptance(self, channel, cycle):
+        return any(p.channel == channel and p.accept <= cycle <= p.end for p in self.pulses)
+
+    monkeypatch.setattr(pm.Block, "busy", busy_from_acceptance)
+    with pytest.raises(AssertionError):
+        check_status_edges(loaded_block())
+
+
+def test_status_channels():
+    block = loaded_block()
+    assert read_status(block, 500.5) == (0, 0)
+    block.command(1000, Command(channel=0, half=10, flat=80))
+    block.command(1010, Command(channel=3, half=4, flat=30, delay=2))
+    block.command(1020, Command(channel=1, opcode=pm.OPCODE_FRAME_STEP, phase=0x100))
+    # 1040 to 1042: channels 0 and 3 play, the frame step makes nothing busy
+    assert read_status(block, 1026.5) == (0b1001, 0)
+    # channel 0 is cut by a pulse that starts at 1104 and stays busy across the cut, up to cycle 1119
+    block.command(1080, Command(channel=0, half=4, flat=8, delay=2))
+    assert block.pulses[0].end == 1103
+    for decision in (1087.5, 1088.5, 1089.5, 1090.5):
+        assert read_status(block, decision) == (0b0001, 0)
+    assert read_status(block, 1103.5) == (0b0001, 0)
+    assert read_status(block, 1105.5) == (0, 0b0001)
+    assert read_status(block, 1107.5) == (0, 0)
+
+
+def test_status_writes_are_address_errors():
+    block = loaded_block()
+    block.command(1000, Command(channel=1, half=20, flat=200))
+    write = status_packet(pm.RING_WRITE, value=0xFFFF_FFFF_FFFF_FFFF)
+    out = block.ring_packet(write, 0, 0, 1100.5)
+    assert out[12] == pm.STATUS_ADDRESS_ERROR and out[4:12] == write[4:12]
+    assert block.ring_packet(status_packet(pm.RING_BROADCAST, hop=3, value=0xF, status=0x40), 0, 0, 1150.5)[12] == 0x44
+    assert block.ring_packet(status_packet(pm.RING_BROADCAST), 0, 0, 1160.5)[12] == pm.STATUS_ADDRESS_ERROR
+
+    # a packet for another block passes untouched, apart from its hop count
+    passing = status_packet(pm.RING_READ, hop=2, value=0x55, status=0x10)
+    assert block.ring_packet(passing, 0, 0, 1170.5) == [0x101] + passing[1:]
+    assert read_status(block, 1200.5) == (0b0010, 0)
+    assert read_status(block, 1300.5) == (0, 0)
+
+    with pytest.raises(ValueError):
+        block.ring_packet(status_packet(), 1300, 1400)

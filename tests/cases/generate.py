@@ -109,6 +109,7 @@ class Scenario:
         self.vz_events = [(0, 1)]
         self.windows = None
         self.latency_report = False
+        self.status_minimum = None
         self.trust_fifo = trust_fifo
         self.next_ring = 0
 
@@ -148,7 +149,7 @@ class Scenario:
         lo = math.floor(self.ring_edge(ring_cycle + 12))
         hi = math.ceil(self.ring_edge(ring_cycle + 20))
         entry = {"ring": ring_cycle, "data": list(data[:count]), "count": count, "lo": lo, "hi": hi,
-                 "decision": self.ring_edge(ring_cycle + 13), "out": None}
+                 "decision": self.ring_edge(ring_cycle + 13), "out": None, "unsure": [0] * count}
         self.packets.append(entry)
         self.items.append((hi + self.block.busy_margin + 1, 2, len(self.items), "packet", entry))
         return entry
@@ -232,7 +233,7 @@ class Scenario:
                 entry["out"] = forward
                 return
             raise pm.Ambiguous("packet against a clk_ring reset")
-        entry["out"] = self.block.ring_packet(data, entry["lo"], entry["hi"], entry["decision"])
+        entry["out"], entry["unsure"] = self.block.ring_answer(data, entry["lo"], entry["hi"], entry["decision"])
 
     def process_reset(self, entry):
         if entry["which"] == SYN:
@@ -293,10 +294,12 @@ class Scenario:
         I channel first settled code idle code (-1 unknown) from `settled`, either code before that
         W full_start full_end idle_start idle_end   workload windows
         L                            print the measured command latency
+        A reads pairs                STATUS reads, and neighbouring STATUS and table accesses, to judge at least
         C offer floating gap word kind length vz0 vz1, then `length` codes
                                      kind 0 malformed, 1 frame step, 2 pulse; a floating command may be
                                      taken at any edge from max(offer, previous acceptance + gap) on
         P ring_cycle count bytes expected   ring symbols in from that ring cycle, and out 16 cycles later
+        X ring_cycle mask            bits of the ring_out symbol in that ring cycle that may read either way
         E                            end
         """
         lines = [HEADER]
@@ -318,6 +321,8 @@ class Scenario:
             lines.append("W %d %d %d %d" % self.windows)
         if self.latency_report:
             lines.append("L")
+        if self.status_minimum:
+            lines.append("A %d %d" % self.status_minimum)
         previous_offer = -1
         for entry in self.commands:
             assert entry["offer"] >= previous_offer, (self.name, "commands out of order")
@@ -339,6 +344,10 @@ class Scenario:
             lines.append("P %d %d %s %s" % (entry["ring"], entry["count"],
                                             " ".join("%03x" % b for b in entry["data"]),
                                             " ".join("%03x" % b for b in entry["out"])))
+        for entry in self.packets:
+            for position, mask in enumerate(entry["unsure"]):
+                if mask:
+                    lines.append("X %d %03x" % (entry["ring"] + position + 16, mask))
         lines.append("E")
         with open(os.path.join(directory, self.name + ".stim"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -822,7 +831,7 @@ def preempt_ring(sc):
         (pm.RING_READ, 0x1005, 0),
         (pm.RING_READ, table_address(pm.TABLE_COEF, 0, 0x80), 0),
         (pm.RING_READ, 0x5000, 0),
-        (pm.RING_READ, 0x0002, 0),
+        (pm.RING_READ, 0x0003, 0),
         (pm.RING_WRITE, table_address(pm.TABLE_SINE, 2, 0x33), 0x2_5555_4444),
         (pm.RING_READ, table_address(pm.TABLE_SINE, 2, 0x33), 0),
         (pm.RING_READ, table_address(pm.TABLE_SINE, 1, 0x33), 0),
@@ -856,6 +865,156 @@ def preempt_ring(sc):
     t += t & 1
     sc.command(t, pulse(2, half=4, flat=8, base=1, amplitude=1300, phase=0x1000))
     return t + 200
+
+
+def status_window(sc, ring_cycle):
+    """First and last clk_syn cycle whose busy state a STATUS read in the packet at ring_cycle may take."""
+    decision = sc.ring_edge(ring_cycle + 13)
+    return math.floor(decision + pm.STATUS_EARLIEST) + 1, math.floor(decision + pm.STATUS_LATEST)
+
+
+def status_probe(sc, ring, channel, anchor, offset, end_offset, delay=0):
+    """Two STATUS reads in a row around one pulse. The first cycle that the first read may take lies `offset`
+    cycles after T + 2 (anchor "accept") or after s0 (anchor "start"), and the first cycle of the second read
+    lies `end_offset` cycles after s0 + n."""
+    first = status_window(sc, ring)[0]
+    if anchor == "accept":
+        accept = first - 2 - offset
+    else:
+        accept = first - offset - pm.COMMAND_LATENCY - delay
+    assert accept % 2 == 0, (anchor, offset, delay)
+    start = accept + pm.COMMAND_LATENCY + delay
+    length = status_window(sc, ring + 13)[0] - end_offset - start
+    sc.command(accept, pulse(channel, half=8, flat=length - 16, base=channel, amplitude=1200 + 40 * channel,
+                             phase=0x1000 + 0x4000 * channel, delay=delay))
+    return sc.ring_sequence(ring, [(pm.RING_READ, pm.ADDRESS_STATUS, 0), (pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+
+
+def status(sc):
+    """STATUS against the busy span of each channel, beside table accesses and refused writes."""
+    start = setup(sc, plain_settings())
+    ring = max(sc.ring_after(start), sc.next_free)
+
+    # idle, and a read for another block
+    ring = sc.ring_sequence(ring, [(pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+    sc.packet(ring, packet_bytes(pm.RING_READ, pm.ADDRESS_STATUS, 0x55, hop=2, status=0x10))
+    ring += 13 + 10
+
+    # The read window starts on an odd cycle at this clk_ring phase and on an even one at the next, so
+    # between them the offsets from T + 2 take every value.
+    end_offsets = [-4, -3, -2, -1, 0, 1, 2]
+    probe = 0
+    for phase_ps, parity in ((3300, 1), (4300, 0)):
+        if sc.phase_at(ring) != phase_ps:
+            sc.set_phase(ring, phase_ps)
+        assert status_window(sc, ring)[0] % 2 == parity
+        plans = [("accept", offset, delay) for offset in range(-5, 4) for delay in range(3)
+                 if (offset + parity) % 2 == 0]
+        plans += [("start", offset, delay) for offset in range(-2, 3) for delay in range(3)
+                  if (offset + delay + parity) % 2 == 0]
+        for anchor, offset, delay in plans:
+            ring = status_probe(sc, ring, probe % 4, anchor, offset, end_offsets[probe % len(end_offsets)], delay)
+            probe += 1
+        ring += 10
+
+    # every channel, two of them, and a pulse cut by the next one
+    first = status_window(sc, ring)[0]
+    t = first - 60
+    t += t & 1
+    for channel in range(4):
+        sc.command(t + 2 * channel, pulse(channel, half=20, flat=200, base=channel, amplitude=1300,
+                                          phase=0x0800 + 0x4000 * channel))
+    sc.command(t + 400, pulse(1, half=10, flat=140, base=1, amplitude=1300, phase=0x0800))
+    sc.command(t + 402, pulse(3, half=10, flat=140, base=3, amplitude=1300, phase=0x0800))
+    sc.command(t + 600, pulse(0, half=10, flat=400, base=0, amplitude=1300, phase=0x0800))
+    ring = sc.ring_sequence(ring, [(pm.RING_READ, pm.ADDRESS_STATUS, 0)] * 2)
+    ring = sc.ring_sequence(sc.ring_after(t + 400), [(pm.RING_READ, pm.ADDRESS_STATUS, 0)] * 2)
+    cut = status_window(sc, ring + 13)[0] + 1 - pm.COMMAND_LATENCY
+    cut += cut & 1
+    sc.command(cut, pulse(0, half=10, flat=100, base=2, amplitude=1300, phase=0x2800))
+    ring = sc.ring_sequence(ring, [(pm.RING_READ, pm.ADDRESS_STATUS, 0)] * 3)
+    t = int(sc.ring_edge(ring + 20)) + 400
+    t += t & 1
+
+    # A table access refused beside reads that show its channel busy, then performed once it is idle.
+    sc.command(t, pulse(2, half=20, flat=1200, base=2, amplitude=1300, phase=0x0800))
+    ring = sc.ring_after(t + 40)
+    ring = sc.ring_sequence(ring, [
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0),
+        (pm.RING_WRITE, table_address(pm.TABLE_COEF, 2, 100), 0x0123_4567_89AB_CDEF),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0),
+        (pm.RING_READ, table_address(pm.TABLE_ENVELOPE, 2, 3), 0),
+        (pm.RING_WRITE, table_address(pm.TABLE_COEF, 1, 100), 0x0FED_CBA9_8765_4321),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0),
+        (pm.RING_BROADCAST, table_address(pm.TABLE_SINE, 0xF, 200), 0x1_2345_6789),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+    ring = sc.ring_after(t + 22 + 1240 + 40)
+    ring = sc.ring_sequence(ring, [
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0),
+        (pm.RING_WRITE, table_address(pm.TABLE_COEF, 2, 100), 0x0123_4567_89AB_CDEF),
+        (pm.RING_READ, table_address(pm.TABLE_COEF, 2, 100), 0),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+    t = int(sc.ring_edge(ring + 20)) + 200
+    t += t & 1
+
+    # writes and broadcast writes to STATUS, with channel 1 busy and then idle
+    sc.command(t, pulse(1, half=20, flat=1100, base=1, amplitude=1300, phase=0x0800))
+    ring = sc.ring_after(t + 40)
+    ring = sc.ring_sequence(ring, [
+        (pm.RING_WRITE, pm.ADDRESS_STATUS, 0xFFFF_FFFF_FFFF_FFFF),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+    for data in (packet_bytes(pm.RING_BROADCAST, pm.ADDRESS_STATUS, 0, hop=0),
+                 packet_bytes(pm.RING_BROADCAST, pm.ADDRESS_STATUS, 0xF, hop=5, status=0x40),
+                 packet_bytes(pm.RING_WRITE, pm.ADDRESS_STATUS, 0xF, hop=1, status=0x20),
+                 packet_bytes(pm.RING_READ, pm.ADDRESS_STATUS, 0)):
+        sc.packet(ring, data)
+        ring += 13
+    ring = sc.ring_after(t + 22 + 1140 + 40)
+    ring = sc.ring_sequence(ring, [
+        (pm.RING_BROADCAST, pm.ADDRESS_STATUS, 0xF),
+        (pm.RING_WRITE, pm.ADDRESS_STATUS, 0xF),
+        (pm.RING_READ, pm.ADDRESS_STATUS, 0)])
+    return int(sc.ring_edge(ring + 20)) + 200
+
+
+def is_status_read(entry):
+    data = entry["data"]
+    return (entry["count"] == 13 and data[0] == 0x100 and data[1] == pm.RING_READ
+            and (data[2] << 8 | data[3]) == pm.ADDRESS_STATUS and entry["out"][12] == pm.STATUS_DONE)
+
+
+def is_table_access(entry):
+    data = entry["data"]
+    ours = data[1] == pm.RING_BROADCAST or (data[0] == 0x100 and data[1] in (pm.RING_READ, pm.RING_WRITE))
+    return (entry["count"] == 13 and ours and data[2] >> 4 in pm.TABLE_DEPTH
+            and not entry["out"][12] & pm.STATUS_ADDRESS_ERROR)
+
+
+def status_minimum(scenario):
+    """The STATUS reads and the STATUS and table access neighbours that the bench must judge.
+
+    The run must also hold a refused table access between two reads that show its channel busy.
+    """
+    packets = scenario.packets
+    reads = sum(1 for entry in packets if is_status_read(entry))
+    pairs = 0
+    for before, after in zip(packets, packets[1:]):
+        if after["ring"] == before["ring"] + 13 and (
+                (is_status_read(before) and is_table_access(after))
+                or (is_table_access(before) and is_status_read(after))):
+            pairs += 1
+    found = 0
+    for position, entry in enumerate(packets[1:-1], 1):
+        data = entry["data"]
+        if data[2] >> 4 != pm.TABLE_COEF or data[1] != pm.RING_WRITE or entry["out"][12] != pm.STATUS_BUSY:
+            continue
+        channel = data[2] & 0xF
+        neighbours = [packets[position - 1], packets[position + 1]]
+        if all(is_status_read(read) and read["out"][11] >> channel & 1 and not read["unsure"][11]
+               for read in neighbours):
+            found += 1
+    assert found, "no refused table access between two busy STATUS reads"
+    scenario.status_minimum = (reads, pairs)
 
 
 def random_traffic(sc, seed=1):
@@ -946,9 +1105,11 @@ def write_all(directory):
         build("reset_phases", reset_phases),
         build("review_cases", review_cases),
         build("preempt_ring", preempt_ring),
+        build("status", status),
         build("random", random_traffic, contents=random_contents(1)),
     ]
     same_repetitions(runs[4])
+    status_minimum(runs[10])
     for scenario in runs:
         scenario.emit(directory)
     return runs
