@@ -4,7 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/scan-shift
-results=build/flow/results/asap7/pms/base
+results=${PMS_RESULTS:-build/flow/results/asap7/pms/eco}
 python=${PYTHON:-python3}
 
 usage() {

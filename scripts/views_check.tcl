@@ -368,7 +368,9 @@ foreach group [lsort -unique [lmap key [dict keys $groups] {lindex $key 1}]] {
 }
 close $summary
 
+# OpenROAD garbles a single puts of more than 4,096 characters, so the
+# summary goes out a line at a time.
 set file [open $out/summary_$corner.txt]
-puts -nonewline [read $file]
+foreach line [split [string trimright [read $file]] \n] { puts $line }
 close $file
 exit [expr {$failures ? 1 : 0}]

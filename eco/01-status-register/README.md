@@ -1,0 +1,58 @@
+# ECO 01: STATUS register
+
+## Request
+
+Software that loads a channel's tables learned that the channel was playing only from a refused access (status
+busy), and had to retry. Release 1.4 adds `STATUS` at ring address 0x0002, read only: bit c is 1 while channel c has
+a pulse accepted and not yet finished at `flux_code`, which is the condition that refuses a table access of that
+channel, taken at the clock edge where the read is decided. Bits [63:N] read 0. A write or a broadcast write to
+0x0002 is an address error, as for `ID`. The interface specification (Address map) gives the timing.
+
+## RTL change
+
+`rtl.diff` is the whole RTL change, as a diff against release 1.3's RTL. The register block gets each channel's
+`pulsing` level, decodes 0x0002 as a read-only register and puts the busy bits on its read data. No register is
+added, and the ports, clocks, scan chains and memories are unchanged. `bench.diff` holds the matching changes to the
+testbench, the model and the test vectors.
+
+make lays release 1.3's sources in `build/release-1.3` by reversing both diffs on a copy of `rtl/`, `tb/`,
+`tests/`, `model/` and `design.json`, builds release 1.3's layout from them (variant `base`) and stops unless that
+layout's netlist and date-zeroed GDS carry release 1.3's SHA-256 (`eco/release-1.3.sha256`, as in the release
+notes).
+
+## Changed logic
+
+The STATUS decode changes the address-error output of the register block (`decode_error`) and the read multiplexer
+of `register_data[15:0]`. Before the change a read of 0x0002 was an address error that carried channel 0's `KA`
+setting on the read data, which the bridge discarded. Now it returns the busy bits on [3:0] and zeros on [15:4], so
+all sixteen bits of the multiplexer change along with the decode. In the ring bridge these nets feed the answer data
+and status registers, the state register and the register strobe.
+
+## Method
+
+`make eco` (flow/flow.mk, variant `eco`) runs these steps on release 1.3's final database:
+
+1. Synthesis of the new RTL with the base flow's synthesis script and settings (`1_synth.odb`).
+2. `flow/scripts/eco_logic.py` compares the start's routed netlist with the new synthesized one. Registers, memories
+   and ports are cut points with the same names in both. A bit-parallel simulation of both netlists on the same
+   random cut-point values (16,384 patterns in eight blocks of different densities of ones, so that a 16-bit address
+   compare is met) gives each net a signature. Compare points are the register, memory and output inputs, scan
+   ports aside. Where they differ, the script re-drives the most upstream named nets whose function changed
+   (`decode_error` and `register_data[15:0]`, each from the top of its buffer tree), builds their new logic from the
+   synthesized cells, and reuses every start net whose signature the new logic needs, outside the fan-out of the
+   re-driven nets. Start cells left without a load are removed. The patched netlist is simulated again on other
+   values and must equal the new netlist at every compare point; the same check must fail with one load move left
+   out.
+3. `flow/scripts/eco_patch.tcl` applies the edit list to the database, places each new cell at the mean of its
+   connections and legalises the new cells alone with every start cell locked, then reroutes only the nets whose
+   connections changed (`global_route -start_incremental` / `-end_incremental`, `detailed_route`).
+4. The routed hold and slew ECO of the base flow (`eco_find.tcl`, `eco_apply.tcl`), the fill, and the final stage
+   with its GDS and SPEF.
+
+No global placement, clock tree build or full route runs, and no clock, scan, pin or outline change is made.
+`signoff/pms_eco.toml` signs the result off with a `[frozen]` table against the start database and the ECO's own
+targets.
+
+## Figures
+
+Filled in from the release build.
