@@ -15,6 +15,37 @@ clock-to-output tables for the resistance of the pin wires (see Views). With the
 run 020's build failed only on ``rebuilt``, the comparison of the committed views with those that the run built. The
 views check passes at all three corners on run 020's views as committed.
 
+Registers
+---------
+
+Software reaches the block over the register ring. The block's own registers are these, and the interface
+specification (Address map) gives the channels' settings and tables and the timing of every access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x504D_5304 for four channels
+   * - 0x0001
+     - ``ERRORS``
+     - read, write
+     - malformed commands counted up to 65,535; a write clears the count
+   * - 0x0002
+     - ``STATUS``
+     - read
+     - bit c is 1 while channel c plays a pulse, so that a table access of channel c would be refused busy (release
+       1.4)
+
+A write or a broadcast write to ``ID`` or ``STATUS`` answers with the address-error status. Tables are loaded while
+their channel is idle, and a loader can read ``STATUS`` first instead of retrying a refused access. Release 1.3 answered
+a read of 0x0002 with the address-error status.
+
 Views
 -----
 

@@ -38,6 +38,7 @@ global_route -start_incremental
 set added {}
 set removed {}
 set touched {}
+set pruned {}
 set edits 0
 set file [open $::env(RESULTS_DIR)/eco_patch.txt]
 while {[gets $file line] >= 0} {
@@ -81,7 +82,7 @@ while {[gets $file line] >= 0} {
             if {[[$inst getMaster] getName] ne $master_name} { error "eco_patch: $name is not a $master_name" }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend pruned [$net getName] }
             }
             lappend removed $name
             odb::dbInst_destroy $inst
@@ -258,8 +259,25 @@ if {[file exists $cleared_file]} {
 }
 
 # Wires of the changed nets
+# A start net that only lost loads to removed cells keeps its wires, so that
+# its remaining loads see the same wire as before; the router trims or mends
+# it only where it now meets a new cell. Laid again, such a net in the reset
+# tree put 2.7 ps on the block's worst setup path.
 set rerouted 0
 set deleted 0
+set kept 0
+foreach name [lsort -unique $pruned] {
+    if {[lsearch -exact $touched $name] >= 0} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_patch: net $name not found" }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        lappend touched $name
+        continue
+    }
+    puts "eco_patch: keeping the wires of $name"
+    incr kept
+}
+puts "eco_patch: $kept nets that only lost loads keep their wires"
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco_patch: net $name not found" }
