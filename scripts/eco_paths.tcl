@@ -71,9 +71,7 @@ foreach check $checks {
         puts "PATH [format "%-5s %-3s %8.1f %8.1f  %s -> %s" $check $corner $slack $arrival $start $end]"
     }
     puts "WORST [format "%s %s %.1f" $check $corner [lindex [lsort -real -index 0 $rows] 0 0]]"
-    with_output_to_variable text { report_worst_slack -$delay -digits 1 }
-    if {![regexp {worst slack (?:max|min) (-?[0-9.]+)} $text -> block_slack]} { fail "worst slack not read: $text" }
-    puts "BLOCK [format "%s %s %.1f" $check $corner $block_slack]"
+    puts "BLOCK [format "%s %s %.1f" $check $corner [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]"
 }
 
 # Picture data

@@ -28,11 +28,11 @@ sed -n 's/^eco_patch: rerouting //p' "$patch_log" > "$out/rerouted.txt"
   echo "# Written by scripts/eco_report.sh from $results"
   echo
   echo "## Logic (eco_logic.py)"
-  grep -E '^(compare points|round|re-drive|differing|cells added|cells removed|loads moved)' "$results/eco_logic.txt"
+  grep -E '^(compare points|round|re-drive|buffer|differing|self-test|changed cone|cells added|cells removed|loads moved)' "$results/eco_logic.txt"
   echo
   echo "## Placement and routing (eco_patch.tcl, $(basename "$patch_log"))"
   grep -E '^eco_patch: [0-9]+ (cells|nets)' "$patch_log"
-  awk '/eco_patch: placed/ {distance[NR] = $(NF - 3); count++; if ($(NF - 3) > worst) worst = $(NF - 3)}
+  awk '/eco_patch: placed/ {count++; if ($(NF - 4) > worst) worst = $(NF - 4)}
     END {printf "eco_patch: %d cells placed, at most %.2f um from the mean of their connections\n", count, worst}' "$patch_log"
   for log in "$logs"/5_2_eco_patch*.log "$logs"/5_3_eco_apply*.log; do
     echo "detailed route violations by iteration, $(basename "$log"):" \
