@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of the pms hard macro is release 1.3's layout with one functional ECO, the ``STATUS`` register
+(eco/01-status-register). It is the block of run 023, one ``make signoff`` from an empty build folder in a fresh
+checkout at commit f5b4ec8. That run first built release 1.3's database from release 1.3's sources, which make lays
+by reversing the ECO's diffs, and checked its netlist and date-zeroed GDS against release 1.3's SHA-256 below. It then
+applied the ECO and signed off the result with ``signoff/pms_eco.toml``. Every check passed but one of the ECO's own
+goals, so release 1.4 is not signed off: setup at SS is +75.0 ps, 0.8 ps short of release 1.3's +75.8 ps, on release
+1.3's own worst path (``signoff/pending``, runs/022). Every specification limit is met.
+
+Changes against release 1.3:
+
+- **STATUS register.** A read of 0x0002 returns bit c = 1 while channel c has a pulse accepted and not yet finished
+  at ``flux_code``, and zeros above bit 3. A write or a broadcast write to 0x0002 is an address error, as for ``ID``.
+  Release 1.3 answered every access of 0x0002 with an address error. The interface specification (Address map) gives
+  the read's timing against the refusal of a table access.
+- **Layout.** The ECO replaced the register block's address-error decode and the read multiplexer of its data bits
+  [15:0]: 179 cells added (168 of logic, 6 buffers, 5 slew buffers) and 153 removed, all near the register block, with
+  no start cell moved and 610 of 79,342 nets rerouted. Ports, pins, outline, clock tree and scan chains are as in
+  release 1.3.
+
+What the chip team must read again: the six Liberty views changed, by at most 0.1 ps in their arcs and 4.5 um2 in
+area, and replace release 1.3's. The LEF is byte for byte release 1.3's, so the floorplan, the pin plan and the
+integration notes' placement rules stand. The GDS, the netlist and the SPEF files are new.
+
+Setup slack at SS went from +75.8 to +75.0 ps, and the new logic's own worst path is at +138.6 ps. Hold at FF stays
++3.2 ps and at SS +12.7 ps, and clk_syn skew (signoff's figure) went from 41.5 to 41.2 ps.
+
+SHA-256 of release 1.3's final database as make rebuilds it, which the ECO checks before it starts:
+
+.. code-block:: text
+
+   141e597a003f8056f9b6b98ccb150610e110082803f041c4d2c7fcb60662768e  6_final.v (release 1.3's pms.v)
+   c2149a9064dcba13518926553e47a3e374d67754ba0c440939507c1f8db0d20f  6_final.gds, dates zeroed
+
+SHA-256 of the views that run 023 built (the LEF's is release 1.3's):
+
+.. code-block:: text
+
+   5bce3ad9d18ef3f29ae150a08daaceff734c60987d48c21b096d082dcb32aba0  pms.gds
+   095d9b6d1b336219188c2f6093fa2a06a30da3ee0bdf14eab232e96b993e6685  pms.v
+   cc5abd1b7b172a69aa515d6adfa52105ebe9b61312c2708a3f91c4ce34904704  pms_SS.spef
+   f62dc102fcc34a29f3e6bedf05bd80b53808763448e00197f02fc49b96289dc6  pms_TT.spef
+   60011697225886a74fd453002275fb33b6a5cba3defe8203373fba46e233aefb  pms_FF.spef
+   1c05b759bacb5a82108be4d19ad792ef2553e142f2f19f15c8113e47b44f288e  pms.lef
+   dc6b54ddee21b2dacdca17dde3e0837a9432253386565193e3f261fc3bf2a4ee  pms_SS.lib
+   0ac51d6c3032763b2b2a1fb320c9328d6f5db00b6b156ff401f5ddfafea60640  pms_TT.lib
+   fd0feec15c17e5a591fd263aa6edc04f677097dfd6d9ee7eb1b82efa164f451d  pms_FF.lib
+   94ba2e5fcde3f7276c72ea5d0ce5df6b445c7187b7d1bfd93669d260fa833054  pms_SS_early.lib
+   615729f0119f309751e70855a5188649e886105c4e07f5324becb8666e784bf3  pms_TT_early.lib
+   d422540bd71705a9822ee7adc7ff50f092ac3efa350b76c533a4937e3de1e768  pms_FF_early.lib
+
+Without dates (see Release 1.3 for the method):
+
+.. code-block:: text
+
+   1475b27f66c9749759d9396909e4b6e37ab1c20ff3a8f077ba773290d6b4855d  pms.gds, dates zeroed
+   cf72728c7db20c56459cfbe1aa50645f1effbabb9bbf2da0e22dfe759b3af992  pms_SS.spef, pms_TT.spef, pms_FF.spef, without the *DATE line
+
+Open in the sign-off: the ECO's setup-margin goal above. ``signoff run signoff/pms_eco.toml`` on run 023's build ended
+SIGNOFF FAIL on that goal alone (29 passed; not applicable: antenna, levels, faults, and record, which that run wrote),
+so no ``--release`` run was made and no release tag set. Release 1.3's configuration, ``signoff/pms.toml``, ended
+SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) on the same run's start database.
+The SRAM-related figures remain estimates, as in release 1.3.
+
 Release 1.3
 -----------
 

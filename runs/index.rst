@@ -243,3 +243,25 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,831
      - `021-release.rst`
+   * - 022
+     - f5b4ec8
+     - functional ECO (STATUS) on run 021's final database, three attempts to GDS and sign-off; the third is release
+       1.4's method. Setup goal of +75.8 ps missed at +75.0 ps
+     - +75.0 (signoff slack)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 after each ECO route
+     - 10,836
+     - `022-status-eco.rst`
+   * - 023
+     - f5b4ec8
+     - release 1.3 rebuilt with its checksums, the STATUS ECO, GDS and whole sign-off, one ``make signoff`` from an
+       empty build folder. Release 1.4, not signed off against the ECO's setup goal
+     - +75.0 (signoff slack)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 after each ECO route
+     - 10,836
+     - `023-release.rst`

@@ -55,4 +55,25 @@ targets.
 
 ## Figures
 
-Filled in from the release build.
+From run 023 (runs/023), equal to the third attempt of runs/022.
+
+| figure | value | goal |
+|---|---|---|
+| compare points differing before / after the patch | 19 / 0 | 0 after |
+| changed cone as synthesized (fan-in of the re-driven nets) | 751 cells, 168 of them new | |
+| cells added / removed | 179 / 153 (168 logic, 6 buffers, 5 slew buffers added) | at most 1,502 together |
+| start cells moved | 0 | 0 |
+| nets rerouted | 610 of 79,342 | at most 793 (1%) |
+| new cells placed from the mean of their connections | at most 4.4 um | |
+| detailed route violations by iteration, functional ECO | 1,364, 132, 91, 2, 2, 0 | |
+| detailed route violations by iteration, hold and slew ECO | 112, 35, 33, 2, 2, 0 | |
+| worst setup / hold through the new cells, SS | +138.6 / +142.3 ps | |
+| worst setup / hold through the new cells, FF | +524.3 / +54.4 ps | |
+| block setup at SS | +75.0 ps | release 1.3's +75.8 ps: missed |
+| block hold at FF / SS | +3.2 / +12.7 ps | release 1.3's +3.2 / +12.7 ps |
+| clk_syn skew (signoff) | 41.2 ps | release 1.3's 41.5 ps |
+
+The block's worst setup path is release 1.3's own, from the clk_syn reset synchroniser into `shadow_bias[47]`. It
+lost 0.8 ps where the router mended wires beside the new cells (0.3 fF more on the reset-tree net behind
+`u_registers/_3061_`), and the goal stays open in `signoff/pending`. `make eco-report` writes the edits by name, the
+rerouted nets, the paths and the picture to `build/eco/`; runs/023 holds an excerpt.
