@@ -51,8 +51,7 @@ Views
 
 Release 1.4 (run 023) is release 1.3's layout with the ``STATUS`` ECO. Its LEF is release 1.3's byte for byte, so the
 pin table, the outline and the placement rules below stand. Its six Liberty views differ from release 1.3's by at most
-0.1 ps in their arcs and 4.5 um2 in area. The timing figures below, from run 020, moved by less than 1 ps, except
-where a table names run 023.
+0.1 ps in their arcs and 4.5 um2 in area. The timing figures below, from run 020, moved by less than 1 ps.
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the six Liberty
 files are committed under ``views/`` as well, and the sign-off requires them to equal the built ones byte for byte.

@@ -59,3 +59,8 @@ The sign-off on the third attempt's build (``signoff/pms_eco.toml`` with its pat
 every check but the goals and the record. ``frozen`` passed all seven items with the 153 removed cells excepted, and
 ``equiv`` proved the ECO'd netlist against the new synthesis. The setup goal, release 1.3's +75.8 ps at SS, failed
 at +75.0 ps, and the record check failed until ``runs/signoff.csv`` holds release 1.4's figures.
+
+Left for the next attempt: the loss sits on ``u_registers/_3061_`` (INVx4, 46 loads, 90 ps), which has 0.76 um of
+decap fill on its east side in the ECO'd layout. An INVx6 or INVx8 fits there without moving the cell, so a routed
+setup step that sizes such a start cell in place, for paths that fall below release 1.3's margin, should recover
+the 0.8 ps. It was not tried here.
