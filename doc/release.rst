@@ -64,7 +64,7 @@ Without dates (see Release 1.3 for the method):
 Open in the sign-off: the ECO's setup-margin goal above. ``signoff run signoff/pms_eco.toml`` on run 023's build ended
 SIGNOFF FAIL on that goal alone (29 passed; not applicable: antenna, levels, faults, and record, which that run wrote),
 so no ``--release`` run was made and no release tag set. Release 1.3's configuration, ``signoff/pms.toml``, ended
-SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) on the same run's start database.
+SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) on the same run's start database. That run read the commit's empty pending list and release 1.3's recorded figures. Run again at the commit that records release 1.4, the same configuration fails only its record check: ``runs/signoff.csv`` now holds release 1.4's figures, and one of them (``eco_cells_changed``) is a goal that release 1.3's configuration does not measure.
 The SRAM-related figures remain estimates, as in release 1.3.
 
 Release 1.3

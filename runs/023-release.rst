@@ -12,7 +12,7 @@ took 165 minutes of wall time and ended **SIGNOFF FAIL** on one of the ECO's own
   moved, 353 nets rerouted and 48 kept). Violations by iteration were 1,364, 132, 91, 2, 2, 0 for the functional ECO
   and 112, 35, 33, 2, 2, 0 for the routed hold and slew ECO, which added five slew buffers and no delay cell.
 - Sign-off of the ECO'd block (``signoff/pms_eco.toml``): 29 passed, among them ``frozen`` (ports, pins, pin order, outline, clock tree and placement; the 153 removed cells excepted), ``equiv`` against the new synthesis and ``rtl`` against the new RTL, ``rebuilt`` (the committed views equal this run's, which equal run 022's third attempt byte for byte, as do the final database and netlist) and the bench, coverage and mutants on the new RTL. ``goals`` failed on ``setup_slack_func_SS_ns`` (0.074973 against at least 0.0758); every other goal passed: 179 + 153 = 332 cells changed (at most 1,502), no cell moved, 610 nets rerouted (at most 793), hold +3.2 ps at FF and +12.7 ps at SS, clk_syn skew 41.2 ps. The record check wrote ``runs/signoff.csv``. That miss is now listed in ``signoff/pending``, and no ``--release`` run was made, since it allows nothing open.
-- Release 1.3's configuration (``signoff/pms.toml``) on this run's start database: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), with release 1.3's bench, coverage and mutants on release 1.3's sources and its record within 2% of release 1.3's figures.
+- Release 1.3's configuration (``signoff/pms.toml``) on this run's start database: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), with release 1.3's bench, coverage and mutants on release 1.3's sources and its record within 2% of release 1.3's figures. That run read the commit's empty pending list and release 1.3's recorded figures. Run again at the commit that records release 1.4, the same configuration fails only its record check: ``runs/signoff.csv`` now holds release 1.4's figures, and one of them (``eco_cells_changed``) is a goal that release 1.3's configuration does not measure.
 - The project's checks on the ECO'd block: scan shift on all 16 chains, four-state, clock report at SS and FF, the gate check with its three mutants, block figures, power windows (13.07%) and the views check at SS, FF and TT all passed with their self-tests. ``make eco-report`` failed in this run on a script fault (its block slack was read from a report that OpenSTA does not return to Tcl); the fixed script (fc9af19) was then run on this build, and the excerpt below and ``runs/eco.png`` come from it. ``runs/023-eco-edits.txt`` lists the cells added and removed by name and the nets rerouted and kept.
 
 ECO report excerpt (``make eco-report``, build/eco/report.txt):

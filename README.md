@@ -28,7 +28,7 @@ again with its checksums, applied the ECO and signed off the result with `signof
 but one of the ECO's own goals: setup at SS is +75.0 ps, 0.8 ps short of release 1.3's +75.8 ps, on release 1.3's
 own worst path, so the block is **not signed off** against that goal, and `signoff/pending` lists it. Every
 specification limit is met. Release 1.3 stays buildable and signed off: `signoff/pms.toml` on run 023's start
-database ended SIGNOFF PASS (`make signoff-1.3` runs it).
+database ended SIGNOFF PASS (`make signoff-1.3` runs it). That run read the commit's empty pending list and release 1.3's recorded figures. Run again at the commit that records release 1.4, the same configuration fails only its record check: `runs/signoff.csv` now holds release 1.4's figures, and one of them (`eco_cells_changed`) is a goal that release 1.3's configuration does not measure.
 
 ECO figures (run 023): the new netlist's cone of the changed nets holds 751 cells, of which 168 match no routed net.
 The ECO added 179 cells (168 of logic, 6 buffers for start nets that took many new loads, 5 slew buffers from the
