@@ -75,7 +75,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=vz_stall",

@@ -4,6 +4,9 @@
 // it copies the held access when it first sees the request, wakes the regions involved, performs the access
 // through the registers or the channels' table ports and holds result and status while it acknowledges.
 // An access whose request falls before its acknowledge is dropped.
+// A write acts at the edge that ends its register strobe or its first table request cycle, unless the clk_syn
+// reset is on at that edge. From then on the reset no longer clears the access: its answer is raised at once
+// and held until the ring side has taken it, so a write that has acted is never answered busy for the reset.
 module ring_bridge #(
   parameter int NUM_CHANNELS = 4
 ) (
@@ -118,6 +121,7 @@ module ring_bridge #(
   logic [NUM_CHANNELS-1:0] busy_seen;
   logic [NUM_CHANNELS-1:0] targets_done;
   logic target_pulsing;
+  logic acted;
 
   assign copy_write = copy_opcode != RING_READ;
   assign targets_done = (done_seen | table_done) & decode_channels;
@@ -140,8 +144,28 @@ module ring_bridge #(
     end
   end
 
+  // The registers and the table ports take a write at the same edge, and refuse it under the same reset.
   always_ff @(posedge clk_free) begin
-    if (rst) begin
+    if (state == IDLE) begin
+      acted <= 1'b0;
+    end else if (!rst && copy_write && (register_strobe || |table_req)) begin
+      acted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (rst && acted) begin
+      register_strobe <= 1'b0;
+      table_req <= '0;
+      if (state != ANSWER) begin
+        result_status <= |busy_seen ? OUTCOME_BUSY : OUTCOME_DONE;
+        acknowledge <= request_seen;
+        state <= request_seen ? ANSWER : IDLE;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+        state <= IDLE;
+      end
+    end else if (rst) begin
       state <= IDLE;
       acknowledge <= 1'b0;
       register_strobe <= 1'b0;
@@ -193,8 +217,9 @@ module ring_bridge #(
         end
 
         TABLE: begin
+          // a channel refuses a table request that meets it pulsing, and reports it with its done
           done_seen <= done_seen | table_done;
-          busy_seen <= busy_seen | (table_done & table_busy);
+          busy_seen <= busy_seen | (table_req & pulsing) | (table_done & table_busy);
           if (targets_done == decode_channels) begin
             for (int c = 0; c < NUM_CHANNELS; c++) begin
               if (table_done[c] && copy_address[11:8] == 4'(c)) begin

@@ -12,7 +12,8 @@ module pms_tb;
   localparam int MAX_COMMANDS = 4096;
   localparam int MAX_SAMPLES = 1 << 17;
   localparam int MAX_PACKETS = 1024;
-  localparam int MAX_EVENTS = 256;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_MASKS = 4096;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
 
   // ports
@@ -105,6 +106,7 @@ module pms_tb;
   int idle_from [MAX_EVENTS];
   int idle_to [MAX_EVENTS];
   int idle_code [MAX_EVENTS];
+  int idle_first [N];
 
   // workload windows
   bit has_windows = 1'b0;
@@ -137,8 +139,8 @@ module pms_tb;
   logic [8:0] ring_seen [MAX_RING];
   int packet_ending [MAX_RING];
   int mask_count = 0;
-  int mask_ring [MAX_PACKETS];
-  logic [8:0] mask_bits [MAX_PACKETS];
+  int mask_ring [MAX_MASKS];
+  logic [8:0] mask_bits [MAX_MASKS];
 
   // busy spans of accepted pulses, from T + 2 to the last sample; a clk_syn reset makes the rest unsure
   int span_count [N];
@@ -152,6 +154,17 @@ module pms_tb;
   int status_reads = 0;
   int status_either = 0;
   int status_pairs = 0;
+
+  // writes raced by a clk_syn reset: performed with its effect, or busy without it
+  int race_count = 0;
+  int race_write [MAX_EVENTS];
+  int race_post [MAX_EVENTS];
+  int race_pre [MAX_EVENTS];
+  logic [63:0] race_old [MAX_EVENTS];
+  logic [63:0] race_new [MAX_EVENTS];
+  int race_offset_ps [MAX_EVENTS];
+  int races_judged = 0;
+  int races_performed = 0;
 
   // reset state seen by the checkers
   int syn_assert = -1;
@@ -249,6 +262,12 @@ module pms_tb;
             status = $fscanf(fd, "%h", packet_out[packet_count][b]);
           packet_count++;
         end
+        "Z": begin
+          status = $fscanf(fd, "%d %d %d %h %h %d", race_write[race_count], race_post[race_count],
+                           race_pre[race_count], race_old[race_count], race_new[race_count],
+                           race_offset_ps[race_count]);
+          race_count++;
+        end
         "E": break;
         default: begin
           $display("BENCH FAIL: unknown record %c in %s", code, path);
@@ -258,6 +277,26 @@ module pms_tb;
       endcase
     end
     $fclose(fd);
+    for (int c = 0; c < N; c++) begin
+      idle_first[c] = -1;
+      for (int i = idle_count - 1; i >= 0; i--)
+        if (idle_channel[i] == c)
+          idle_first[c] = i;
+    end
+    for (int i = 1; i < idle_count; i++)
+      if (idle_channel[i] == idle_channel[i - 1] ? idle_from[i] < idle_from[i - 1] : idle_first[idle_channel[i]] != i)
+      begin
+        $display("BENCH FAIL: the idle code records of %s are not one run per channel in order", path);
+        $error("bad vector file");
+        $finish;
+      end
+    if (phase_count > MAX_EVENTS || vz_count > MAX_EVENTS || reset_count > MAX_EVENTS || idle_count > MAX_EVENTS ||
+        race_count > MAX_EVENTS || mask_count > MAX_MASKS || command_count > MAX_COMMANDS ||
+        sample_count > MAX_SAMPLES || packet_count > MAX_PACKETS) begin
+      $display("BENCH FAIL: %s holds more records than the bench can keep", path);
+      $error("vector file too large");
+      $finish;
+    end
   endtask
 
   // clocks
@@ -385,6 +424,45 @@ module pms_tb;
     return value;
   endfunction
 
+  function automatic logic [63:0] seen_value(int ring);
+    logic [63:0] value;
+    for (int b = 4; b < 12; b++)
+      value = {value[55:0], ring_seen[ring + b + 16][7:0]};
+    return value;
+  endfunction
+
+  // a write raced by a clk_syn reset, judged when the read after the release has left the block
+  task automatic judge_race(int i);
+    logic [8:0] answer;
+    logic [63:0] earlier;
+    logic [63:0] later;
+    string name;
+    name = $sformatf("write at ring cycle %0d with rst_syn_n falling %0d ps after its decision", race_write[i],
+                     race_offset_ps[i]);
+    earlier = race_old[i];
+    if (race_pre[i] >= 0) begin
+      if (ring_seen[race_pre[i] + 28] !== 9'h001)
+        fail($sformatf("%s: the read before it answered %03x", name, ring_seen[race_pre[i] + 28]));
+      earlier = seen_value(race_pre[i]);
+    end
+    if (ring_seen[race_post[i] + 28] !== 9'h001)
+      fail($sformatf("%s: the read after the release answered %03x", name, ring_seen[race_post[i] + 28]));
+    later = seen_value(race_post[i]);
+    if (earlier === race_new[i])
+      fail($sformatf("%s: the value before it already is the written one, %016x", name, earlier));
+    answer = ring_seen[race_write[i] + 28];
+    if (answer === 9'h001) begin
+      races_performed++;
+      if (later !== race_new[i])
+        fail($sformatf("%s answered performed, but reads %016x after, expected %016x", name, later, race_new[i]));
+    end else if (answer === 9'h002) begin
+      if (later !== earlier)
+        fail($sformatf("%s answered busy, but reads %016x after, expected %016x as before", name, later, earlier));
+    end else
+      fail($sformatf("%s answered %03x", name, answer));
+    races_judged++;
+  endtask
+
   task automatic judge_packet(int p);
     int q;
     int status_packet;
@@ -395,6 +473,9 @@ module pms_tb;
     int first;
     int last;
     int state;
+    for (int i = 0; i < race_count; i++)
+      if (race_post[i] == packet_ring[p])
+        judge_race(i);
     if (is_status_read(p)) begin
       value = seen_data(p);
       first = int'($floor(decision_cycle(p) + 13.0)) + 1;
@@ -495,9 +576,10 @@ module pms_tb;
     state = 0;
     code_old = -1;
     code_new = -1;
-    for (int i = 0; i < idle_count; i++) begin
+    // each channel's records are one run, in order of their first cycle
+    for (int i = idle_first[channel]; i >= 0 && i < idle_count; i++) begin
       if (idle_channel[i] != channel || idle_from[i] > when)
-        continue;
+        break;
       if (when < idle_to[i]) begin
         code_old = code_new;
         code_new = idle_code[i];
@@ -894,6 +976,11 @@ module pms_tb;
     if (status_reads > 0)
       $display("STATUS reads judged %0d (bits either way %0d), beside a table access %0d", status_reads, status_either,
                status_pairs);
+    if (race_count > 0)
+      $display("writes raced by a clk_syn reset judged %0d of %0d, performed %0d, refused busy %0d", races_judged,
+               race_count, races_performed, races_judged - races_performed);
+    if (races_judged != race_count)
+      fail($sformatf("judged %0d of %0d writes raced by a clk_syn reset", races_judged, race_count));
     if (status_reads < status_reads_wanted || status_pairs < status_pairs_wanted)
       fail($sformatf("judged %0d STATUS reads and %0d pairs, expected at least %0d and %0d", status_reads, status_pairs,
                      status_reads_wanted, status_pairs_wanted));

@@ -110,6 +110,7 @@ class Scenario:
         self.windows = None
         self.latency_report = False
         self.status_minimum = None
+        self.races = []
         self.trust_fifo = trust_fifo
         self.next_ring = 0
 
@@ -159,6 +160,19 @@ class Scenario:
 
     def read(self, ring_cycle, address, hop=0, status=0, value=0):
         return self.packet(ring_cycle, packet_bytes(pm.RING_READ, address, value, hop, status))
+
+    def free_packet(self, ring_cycle, opcode, address, value=0, either=False):
+        """A hop-0 read or write that the model does not judge: performed, with the read value unknown, or for
+        `either` performed or refused busy. Its address must be read nowhere else in the run."""
+        entry = self.packet(ring_cycle, packet_bytes(opcode, address, value))
+        entry["free"] = "either" if either else "performed"
+        return entry
+
+    def race(self, write, post, new, old=None, pre=None, offset_ps=0):
+        """The bench requires the write to answer performed with `new` read after it, or busy with the value
+        read before it (`old`, or the packet `pre`)."""
+        self.races.append({"write": write["ring"], "post": post["ring"], "pre": -1 if pre is None else pre["ring"],
+                           "old": 0 if old is None else old, "new": new, "offset_ps": offset_ps})
 
     def ring_sequence(self, ring_cycle, accesses):
         """Back-to-back packets; each access is (opcode, address, value)."""
@@ -222,6 +236,14 @@ class Scenario:
             return
         if entry["count"] < 13:
             entry["out"] = forward
+            return
+        if "free" in entry:
+            entry["out"] = forward
+            entry["out"][12] = pm.STATUS_DONE
+            if data[1] & 0x3 == pm.RING_READ:
+                entry["unsure"][4:12] = [0xFF] * 8
+            if entry["free"] == "either":
+                entry["unsure"][12] = pm.STATUS_DONE | pm.STATUS_BUSY
             return
         first = self.ring_edge(entry["ring"])
         for reset in self.resets:
@@ -300,6 +322,10 @@ class Scenario:
                                      taken at any edge from max(offer, previous acceptance + gap) on
         P ring_cycle count bytes expected   ring symbols in from that ring cycle, and out 16 cycles later
         X ring_cycle mask            bits of the ring_out symbol in that ring cycle that may read either way
+        Z write post pre old new offset_ps   the write packet at ring cycle `write` answers performed and the read
+                                     at `post` returns `new`, or it answers busy and `post` returns the value
+                                     read at `pre` (or `old` where pre is -1); offset_ps says for the messages
+                                     how far the reset followed the write's decision
         E                            end
         """
         lines = [HEADER]
@@ -348,6 +374,9 @@ class Scenario:
             for position, mask in enumerate(entry["unsure"]):
                 if mask:
                     lines.append("X %d %03x" % (entry["ring"] + position + 16, mask))
+        for race in self.races:
+            lines.append("Z %d %d %d %016x %016x %d" % (race["write"], race["post"], race["pre"], race["old"],
+                                                       race["new"], race["offset_ps"]))
         lines.append("E")
         with open(os.path.join(directory, self.name + ".stim"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -738,7 +767,63 @@ def reset_phases(sc):
         sc.ring_sequence(ring, [(pm.RING_WRITE, settings_address(channel, "bias"), 0x9000 + 0x100 * index)])
         sc.ring_sequence(sc.ring_after(release + 150), [(pm.RING_READ, settings_address(channel, "bias"), 0)])
         t = release + 400
-    return t
+    return reset_races(sc, t + 200)
+
+
+def reset_grid(time):
+    """First reset edge (cycle + 0.1 + half / 2) at or after `time` (ns): cycle and half."""
+    steps = math.ceil(round((time - 0.1) * 2, 6))
+    return steps // 2, steps % 2
+
+
+def reset_races(sc, t, count=41, hold=64):
+    """rst_syn_n falls 0 to 40 ns after the decision of a table write, and of an ERRORS clear, and stays low for
+    `hold` ns. A read after the release must show the write's effect if it answered performed, and no effect if
+    it answered busy. Each table write goes to an entry of its own, loaded first; an ERRORS clear follows three
+    malformed commands and a read of the count."""
+    entries = []
+    for index in range(count):
+        table = pm.TABLE_SINE if index % 2 == 0 else pm.TABLE_ENVELOPE
+        channel = 0xF if index % 5 == 4 else index % 4
+        read_channel = (index // 5) % 4 if channel == 0xF else channel
+        low = 0xC0 + index
+        width = (1 << pm.TABLE_WIDTH[table]) - 1
+        old = (0x0123456789ABCDEF * (index + 1)) & width
+        new = (0x3C3C5A5A96966969 ^ (index << 24) ^ (index << 4)) & width
+        assert old != new
+        entries.append((table, channel, read_channel, low, old, new))
+    ring = sc.ring_after(t)
+    for table, channel, _, low, old, _ in entries:
+        sc.free_packet(ring, pm.RING_WRITE, table_address(table, channel, low), old)
+        ring += 13
+    t = int(sc.ring_edge(ring + 20)) + 100
+    bad = [Command(channel=4, opcode=0, half=4, flat=8, amplitude=1000), Command(channel=7, opcode=1, phase=0x100),
+           Command(channel=2, opcode=0, delay=3, half=4, flat=8, amplitude=1000)]
+    for index, (table, channel, read_channel, low, old, new) in enumerate(entries):
+        for errors in (False, True):
+            t += t & 1
+            pre = None
+            if errors:
+                for number, cmd in enumerate(bad):
+                    sc.command(t + 4 * number, cmd)
+                pre = sc.free_packet(sc.ring_after(t + 60), pm.RING_READ, 0x0001)
+                write = sc.free_packet(pre["ring"] + 13, pm.RING_WRITE, 0x0001, 0, either=True)
+            else:
+                write = sc.free_packet(sc.ring_after(t), pm.RING_WRITE, table_address(table, channel, low), new,
+                                       either=True)
+            decision = write["decision"]
+            cycle, half = reset_grid(decision + index + 0.5 * (index % 2))
+            offset_ps = round((cycle + 0.1 + 0.5 * half - decision) * 1000)
+            sc.reset(SYN, cycle, cycle + hold, half=half)
+            post_ring = sc.ring_after(cycle + hold + 100)
+            if errors:
+                post = sc.free_packet(post_ring, pm.RING_READ, 0x0001)
+                sc.race(write, post, 0, pre=pre, offset_ps=offset_ps)
+            else:
+                post = sc.free_packet(post_ring, pm.RING_READ, table_address(table, read_channel, low))
+                sc.race(write, post, new, old=old, offset_ps=offset_ps)
+            t = int(sc.ring_edge(post_ring + 13)) + 40
+    return t + 200
 
 
 def review_cases(sc):
