@@ -2,13 +2,10 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
-# The released block (release 1.3's layout after the ECOs of eco/), and
-# release 1.3 itself, which is the ECOs' start
-SIGNOFF_CONFIG := signoff/pms_eco.toml
-SIGNOFF_START_CONFIG := signoff/pms.toml
+SIGNOFF_CONFIG := signoff/pms.toml
 SIGNOFF_CORES := 8
 
-.PHONY: start eco eco-report signoff-1.3 help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
+.PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
   gate-check gate-check-rtl block-figures routed-checks handoff
 
 help:
@@ -26,10 +23,6 @@ help:
 	@echo "make signoff    every stage to GDS and the views, then the whole sign-off and the project's own checks"
 	@echo "make routed-checks  scan shift, four-state, clock report, gate check, block figures, power and views on the routed block"
 	@echo "make handoff    copy the hand-off reports of the routed block into handoff/"
-	@echo "make start      release 1.3's layout, the ECOs' start (FLOW_VARIANT=base)"
-	@echo "make eco        the ECOs of eco/ on release 1.3's layout, to GDS"
-	@echo "make signoff-1.3  release 1.3's sign-off on the start database"
-	@echo "make eco-report the ECO's edits, rerouted nets and paths through its cells, with a picture"
 
 test: ci
 
@@ -77,9 +70,9 @@ gate-check-rtl:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# The start's placement, with release 1.3's configuration
-early: ci-flow release-base
-	signoff run $(SIGNOFF_START_CONFIG) -j $(SIGNOFF_CORES) --early $(START_PLACED_ODB) --out $(BUILD)/signoff/early
+# constraints, macros and taps on the global placement
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # threshold-voltage shares (SLVT at most 35% of cells) and utilisation of the
 # routed block; the self-test must fail under a limit below any share
@@ -109,27 +102,11 @@ SIGNOFF_ARGS ?=
 # The project's checks run beside the sign-off, each with its own threads.
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(MAKE) --no-print-directory -k routed-checks worst-paths pictures eco-report > $(BUILD)/signoff/routed_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -k routed-checks worst-paths pictures > $(BUILD)/signoff/routed_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pms || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/signoff/routed_checks.log; \
 	exit $$status
-
-# The ECO's edits, rerouted nets, router violations, paths through its new
-# cells at SS and FF, and a picture of them (build/eco)
-eco-report:
-	scripts/eco_report.sh
-
-# Release 1.3's layout, and the block after the ECOs
-start:
-	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
-
-eco:
-	$(MAKE) --no-print-directory FLOW_VARIANT=eco gds
-
-signoff-1.3: release-base
-	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
-	signoff run $(SIGNOFF_START_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pms-1.3
 
 # Hand-off reports from the routed block's checks, committed under handoff/
 HANDOFF := handoff
@@ -150,5 +127,4 @@ handoff:
 -include flow/views.mk
 
 # The project's scripts read the released block's results
-START_PLACED_ODB := $(FLOW_WORK)/results/asap7/pms/base/3_3_place_gp.odb
 export PMS_RESULTS := $(FLOW_RESULTS)

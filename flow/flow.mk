@@ -2,9 +2,7 @@
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_WORK := $(abspath $(BUILD)/flow)
-# The released block is release 1.3's layout (variant base, from release
-# 1.3's RTL) with the ECOs of eco/ applied (variant eco).
-FLOW_VARIANT ?= eco
+FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pms/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_THREADS := 8
@@ -19,53 +17,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
   "DONT_USE_CELLS=$(FLOW_DONT_USE)" "PMS_VERILOG_FILES=$(FLOW_RTL)" $(FLOW_OVERRIDES)
 
-# Release 1.3 is rtl/, tb/, tests/, model/ and design.json with the ECOs'
-# diffs reversed, in a copy under the build folder that is laid again only
-# when its inputs change. Its design.json names the copy's files, for
-# release 1.3's own sign-off (signoff/pms.toml).
-RELEASE_BASE := $(BUILD)/release-1.3
-RELEASE_BASE_TREES := rtl tb tests model
-ECO_DIFFS := eco/01-status-register/rtl.diff $(wildcard eco/01-status-register/bench.diff)
-RELEASE_BASE_INPUTS := $(shell find $(RELEASE_BASE_TREES) -type f -not -name '*.pyc' | sort) design.json $(ECO_DIFFS)
-
-.PHONY: release-base
-release-base:
-	@mkdir -p $(RELEASE_BASE)
-	@{ echo '$(ECO_DIFFS)'; cat $(RELEASE_BASE_INPUTS); } | sha256sum > $(RELEASE_BASE)/inputs.sha.new
-	@if cmp -s $(RELEASE_BASE)/inputs.sha.new $(RELEASE_BASE)/inputs.sha && test -f $(RELEASE_BASE)/design.json; then \
-	  rm $(RELEASE_BASE)/inputs.sha.new; \
-	else \
-	  rm -rf $(addprefix $(RELEASE_BASE)/,$(RELEASE_BASE_TREES) design.json) && \
-	  cp -r $(RELEASE_BASE_TREES) design.json $(RELEASE_BASE)/ && \
-	  for diff in $$(echo $(ECO_DIFFS) | tr ' ' '\n' | tac); do \
-	    patch --quiet --reverse --strip=1 --no-backup-if-mismatch --directory=$(RELEASE_BASE) --input=$(abspath .)/$$diff \
-	      || { rm -f $(RELEASE_BASE)/design.json; echo "flow: $$diff does not reverse"; exit 1; }; \
-	  done && \
-	  sed -i -E 's#"(rtl|tb|tests|model)/#"$(RELEASE_BASE)/\1/#' $(RELEASE_BASE)/design.json && \
-	  mv $(RELEASE_BASE)/inputs.sha.new $(RELEASE_BASE)/inputs.sha && echo "flow: release 1.3 laid in $(RELEASE_BASE)"; \
-	fi
-
-# The stages up to routing and the placement checks belong to the start:
-# in the eco variant these targets run in the base variant.
-ifeq ($(FLOW_VARIANT),eco)
-FLOW_BASE_SUFFIX := -in-eco
-.PHONY: floorplan place cts grt ci-flow check-placed
-floorplan place cts grt ci-flow check-placed:
-	$(MAKE) --no-print-directory FLOW_VARIANT=base $@
-else
-FLOW_BASE_SUFFIX :=
-endif
-
 # Stage inputs
 # ORFS takes the SDC at synthesis, but synthesis reads only the clock period
 # from the configuration, so the floorplan stage points it at the current SDC.
-ifeq ($(FLOW_VARIANT),base)
-FLOW_RTL := $(shell flow/rtl_files.py $(RELEASE_BASE))
-FLOW_RTL_READY := release-base
-else
 FLOW_RTL := $(shell flow/rtl_files.py)
-FLOW_RTL_READY :=
-endif
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/config.mk flow/rtl_files.py
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.mk flow/scripts/regions.tcl flow/scripts/floorplan.tcl \
   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/pms_func.sdc constraints/pms_flow.sdc
@@ -93,7 +48,7 @@ endef
 .PHONY: synth floorplan place cts grt route final gds clock-report pictures placement-picture worst-paths ci-flow place-ci check-placed flow-summary flow-force
 flow-force:
 
-$(FLOW_STAMPS)/synth.sha: flow-force $(FLOW_RTL_READY)
+$(FLOW_STAMPS)/synth.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_SYNTH_INPUTS))
 $(FLOW_STAMPS)/floorplan.sha: flow-force
 	$(call flow_stamp,$@,$(FLOW_FLOORPLAN_INPUTS))
@@ -126,7 +81,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL files"; exit 1; }
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-floorplan$(FLOW_BASE_SUFFIX): $(FLOW_RESULTS)/2_floorplan.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
 	echo "source $(abspath constraints/pms_flow.sdc)" > $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
@@ -135,89 +90,24 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_free_lists,3_3_place_gp)
 
-place$(FLOW_BASE_SUFFIX): $(FLOW_RESULTS)/3_place.odb
+place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_free_lists,3_place)
 
-cts$(FLOW_BASE_SUFFIX): $(FLOW_RESULTS)/4_cts.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call flow_free_lists,4_cts)
 
-grt$(FLOW_BASE_SUFFIX): $(FLOW_RESULTS)/5_1_grt.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 	$(call flow_free_lists,5_1_grt)
 
-ifneq ($(FLOW_VARIANT),eco)
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
 	$(call flow_free_lists,5_2_route)
-else
-# Functional ECO (eco/): release 1.3's final database is the start. Its
-# netlist and GDS must carry release 1.3's checksums before anything is
-# changed. eco_logic.py finds the patch between its netlist and the new RTL's
-# synthesized one, and eco_patch.tcl places and routes the patch; the routed
-# hold and slew ECO, the fill and the final stage follow as in the base flow.
-ECO_START := $(FLOW_WORK)/results/asap7/pms/base
-ECO_START_SUMS := eco/release-1.3.sha256
-ECO_BUILD_START ?= 1
-# Pins at which the functional ECO's detailed route stopped with DRT-1231
-# in an earlier build; their cells' nets are routed again from the start.
-ECO_CLEAR_PINS := flow/eco_clear_pins.txt
-ECO_LOGIC_INPUTS := flow/scripts/eco_logic.py flow/scripts/eco_patch.tcl $(ECO_START_SUMS) $(ECO_CLEAR_PINS)
-ECO_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_TT_*.lib*))
-ECO_MACRO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
-
-$(FLOW_STAMPS)/eco_logic.sha: flow-force
-	$(call flow_stamp,$@,$(ECO_LOGIC_INPUTS))
-
-$(FLOW_STAMPS)/start.sha: flow-force
-	$(if $(filter 1,$(ECO_BUILD_START)),$(MAKE) --no-print-directory FLOW_VARIANT=base $(ECO_START)/6_final.gds)
-	@mkdir -p $(FLOW_STAMPS)
-	@netlist=$$(sha256sum < $(ECO_START)/6_final.v | cut -d' ' -f1); \
-	gds=$$(scripts/gds_checksum.py $(ECO_START)/6_final.gds | cut -d' ' -f1); \
-	want_netlist=$$(awk '$$2 == "6_final.v" {print $$1}' $(ECO_START_SUMS)); \
-	want_gds=$$(awk '$$2 == "6_final.gds," {print $$1}' $(ECO_START_SUMS)); \
-	echo "eco: start netlist $$netlist, GDS with dates zeroed $$gds"; \
-	if [ -z "$$want_netlist" ] || [ -z "$$want_gds" ]; then echo "eco: no checksums in $(ECO_START_SUMS)"; exit 1; fi; \
-	if [ "$$netlist" != "$$want_netlist" ] || [ "$$gds" != "$$want_gds" ]; then \
-	  echo "eco: the rebuilt start is not release 1.3 ($(ECO_START_SUMS)); the ECO stops here"; exit 1; fi; \
-	echo "$$netlist $$gds" > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/start.sha $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/eco_logic.sha
-	rm -f $@ $(FLOW_RESULTS)/eco_patch.txt
-	sed '/^#/d' $(ECO_CLEAR_PINS) > $(FLOW_RESULTS)/eco_patch_clear.txt
-	cp $(ECO_START)/6_final.odb $(FLOW_RESULTS)/5_2_start.odb
-	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/5_2_start.sdc
-	cp $(ECO_START)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt.sdc
-	cp $(ECO_START)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt
-	@mkdir -p $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)
-	echo "read_db $(FLOW_RESULTS)/1_synth.odb; write_verilog $(FLOW_RESULTS)/1_synth_flat.v" \
-	  | openroad -no_init -no_splash -exit > $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/5_2_eco_netlist.log 2>&1
-	$(PYTHON) flow/scripts/eco_logic.py --start $(ECO_START)/6_final.v --synth $(FLOW_RESULTS)/1_synth_flat.v \
-	  --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --hold scan_en=0 --inserted 'scan_in*,scan_out*' \
-	  --prefix eco_status --patch $(FLOW_RESULTS)/eco_patch.txt --report $(FLOW_RESULTS)/eco_logic.txt \
-	  > $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/5_2_eco_logic.log 2>&1 \
-	  || { tail -5 $(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/5_2_eco_logic.log; exit 1; }
-	@grep -E '^(compare points|cells added|cells removed|loads moved|differing after)' $(FLOW_RESULTS)/eco_logic.txt
-	@for attempt in 1 2 3 4; do \
-	  stem=5_2_eco_patch$$([ $$attempt -gt 1 ] && echo _$$attempt); \
-	  log=$(FLOW_WORK)/logs/asap7/pms/$(FLOW_VARIANT)/$$stem.log; \
-	  $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) \
-	    RUN_LOG_NAME_STEM=$$stem; \
-	  if tail -n 5 $$log | grep -q '^eco_patch: done'; then exit 0; fi; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	  if [ -z "$$pin" ]; then rm -f $@; echo "flow: eco_patch.tcl did not finish (logs/$$stem.log)"; exit 1; fi; \
-	  if grep -qxF "$$pin" $(FLOW_RESULTS)/eco_patch_clear.txt 2>/dev/null; then \
-	    rm -f $@; echo "flow: the functional ECO's detailed route stopped at $$pin again (DRT-1231)"; exit 1; fi; \
-	  echo "$$pin" >> $(FLOW_RESULTS)/eco_patch_clear.txt; \
-	  echo "flow: the functional ECO's detailed route stopped at $$pin (DRT-1231); it runs again with its cell's nets cleared"; \
-	done; \
-	rm -f $@; echo "flow: the functional ECO's detailed route did not finish in 4 attempts"; exit 1
-endif
 
 # ECO on the routed database (flow/scripts/eco_find.tcl, eco_apply.tcl):
 # the first session names the nets, extracts the wires and lists delay cells
@@ -314,7 +204,7 @@ worst-paths:
 	  openroad -no_init -no_splash -exit -threads 4 scripts/worst_paths.tcl
 
 # CI: global placement, then the constraint, macro and supply checks
-ci-flow$(FLOW_BASE_SUFFIX): $(FLOW_RESULTS)/3_3_place_gp.odb
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory flow-summary FLOW_CHECKED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_UNLEGALISED=1
 
 place-ci: ci-flow
@@ -339,5 +229,5 @@ flow-summary:
 	grep -E '^(Error|\[ERROR)' $(FLOW_CHECKS)/ci_check.log; \
 	exit $$status
 
-check-placed$(FLOW_BASE_SUFFIX):
+check-placed:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_CHECKS)/placed.def --config flow/config.mk

@@ -4,7 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/power
-results=${PMS_RESULTS:-build/flow/results/asap7/pms/eco}
+results=${PMS_RESULTS:-build/flow/results/asap7/pms/base}
 limit_pct=15
 
 usage() {
