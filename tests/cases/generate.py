@@ -215,6 +215,15 @@ class Scenario:
             else:
                 self.process_reset(entry)
         self.block.finish(end + 600)
+        for entry in self.packets:
+            if "free" not in entry:
+                continue
+            data = entry["data"]
+            space, channel = data[2] >> 4, data[2] & 0xF
+            if space in pm.TABLE_DEPTH:
+                for target in range(self.block.channels) if channel == 0xF else [channel]:
+                    assert (target, space, data[3]) not in self.block.tables.reads, \
+                        (self.name, "a pulse reads an entry that the model does not follow", target, space, data[3])
         for entry in self.commands:
             if entry["floating"]:
                 self.check_floating(entry)
@@ -786,14 +795,24 @@ def reset_races(sc, t, count=41, hold=64):
         table = pm.TABLE_SINE if index % 2 == 0 else pm.TABLE_ENVELOPE
         channel = 0xF if index % 5 == 4 else index % 4
         read_channel = (index // 5) % 4 if channel == 0xF else channel
-        low = 0xC0 + index
+        low = 0x80 + index
         width = (1 << pm.TABLE_WIDTH[table]) - 1
         old = (0x0123456789ABCDEF * (index + 1)) & width
         new = (0x3C3C5A5A96966969 ^ (index << 24) ^ (index << 4)) & width
         assert old != new
         entries.append((table, channel, read_channel, low, old, new))
+    refusals = []
+    for index in range(16):
+        low = 0xF0 + index
+        old = (0x0FEDCBA987654321 * (index + 3)) & ((1 << 64) - 1)
+        refusals.append((index % 4, low, old, old ^ 0x00FF00FF00FF00FF))
     ring = sc.ring_after(t)
-    for table, channel, _, low, old, _ in entries:
+    loads = [(table, channel, low, old) for table, channel, _, low, old, _ in entries]
+    loads += [(pm.TABLE_ENVELOPE, channel, low, old) for channel, low, old, _ in refusals]
+    cells = [(table, target, low) for table, channel, low, _ in loads
+             for target in (range(4) if channel == 0xF else [channel])]
+    assert len(cells) == len(set(cells)), "two trials share a table entry"
+    for table, channel, low, old in loads:
         sc.free_packet(ring, pm.RING_WRITE, table_address(table, channel, low), old)
         ring += 13
     t = int(sc.ring_edge(ring + 20)) + 100
@@ -823,6 +842,28 @@ def reset_races(sc, t, count=41, hold=64):
                 post = sc.free_packet(post_ring, pm.RING_READ, table_address(table, read_channel, low))
                 sc.race(write, post, new, old=old, offset_ps=offset_ps)
             t = int(sc.ring_edge(post_ring + 13)) + 40
+
+    # An envelope write to a channel that a pulse accepted at T makes busy from T + 2, the second of the two cycles
+    # that the write may check, with rst_syn_n falling from 3.9 ns before T to 3.6 ns after it. The command is still
+    # accepted, since cmd_ready drops only at the third clk_seq edge after the reset. At this clk_ring phase T is a
+    # clk_seq edge.
+    ring = sc.ring_after(t + 100)
+    sc.set_phase(ring, 4300)
+    t = int(sc.ring_edge(ring + 2))
+    for index, (channel, low, old, new) in enumerate(refusals):
+        write = sc.free_packet(sc.ring_after(t), pm.RING_WRITE, table_address(pm.TABLE_ENVELOPE, channel, low), new,
+                               either=True)
+        decision = write["decision"]
+        accept = math.floor(sc.ring_edge(write["ring"] + 14)) + 2
+        assert accept % 2 == 0 and 12 < accept + 2 - decision <= 15, (accept, decision)
+        sc.command(accept, pulse(channel, half=4, flat=8, base=channel, amplitude=1000, phase=0x0800))
+        cycle, half = reset_grid(accept - 3.9 + 0.5 * index)
+        offset_ps = round((cycle + 0.1 + 0.5 * half - decision) * 1000)
+        sc.reset(SYN, cycle, cycle + hold, half=half)
+        post_ring = sc.ring_after(cycle + hold + 100)
+        post = sc.free_packet(post_ring, pm.RING_READ, table_address(pm.TABLE_ENVELOPE, channel, low))
+        sc.race(write, post, new, old=old, offset_ps=offset_ps)
+        t = int(sc.ring_edge(post_ring + 13)) + 40
     return t + 200
 
 
