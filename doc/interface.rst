@@ -232,7 +232,7 @@ Output
    ``flux_valid[c]`` is high exactly in the cycles in which channel c emits a pulse sample, and ``flux_code`` then
    carries that sample's code. In idle cycles ``flux_code`` carries the idle code. After a change that moves the idle
    code (a bias write, a coefficient table write, a reset), ``flux_code`` reaches the new idle code within 64 ``clk_syn``
-   cycles. An idle sample whose coefficient read is taken by a ring table access is not emitted, and ``flux_code`` then
+   cycles; until then it carries the previous idle code or a later one, never an older one. An idle sample whose coefficient read is taken by a ring table access is not emitted, and ``flux_code`` then
    holds its previous value, so the DAC never sees a code from a half-written table. Once a channel has drained, its
    clocks stop and ``flux_code`` holds the idle code.
 
@@ -263,10 +263,12 @@ Reports leave in the order of their pulses' last samples, and among pulses that 
 first. The two words of one pulse always leave together, with no word of another pulse between them.
 
 Each well-formed pulse reserves one entry of the report FIFO from its acceptance until its second word has left the
-port. The FIFO holds 3N entries (12), each a pair of words. ``cmd_ready`` is high only while an entry is free and no
-domain behind the port is in reset or about to be. It can also drop for one ``clk_seq`` cycle after an accepted command
-while the block checks it. A stalled ``vz_ready`` therefore throttles commands and never loses a report. Frame steps and
-malformed commands reserve nothing and are not throttled by the FIFO, but they still wait for ``cmd_ready``.
+port. The FIFO holds 3N entries (12), each a pair of words. ``cmd_ready`` is high whenever an entry is free and no
+domain behind the port is in reset or about to be, except for one ``clk_seq`` cycle after an accepted command that may
+take the last free entry, while the block checks it. A stalled ``vz_ready`` therefore throttles commands and never
+loses a report. Frame steps and malformed commands reserve nothing, but they wait for ``cmd_ready`` like every command,
+so a full FIFO holds them back too. With no report ahead of it and ``vz_ready`` high, the first word is offered within
+two ``clk_seq`` cycles of the last sample.
 
 The ring
 --------
@@ -299,8 +301,8 @@ count. It decides the access at the edge that registers byte 12, and the access 
 block, so
 every access is decided inside the packet's own forwarding window and nothing is held beyond it. For a read or a write
 the block replaces the status byte with its outcome. A performed read also replaces bytes 4 to 11 with the value read.
-A broadcast write ORs its outcome into the status byte. A packet cut short by a new first byte is forwarded as it is and
-not performed. Opcode 3 and packets for other blocks pass with only their hop count changed.
+A broadcast write ORs its outcome into the status byte. A packet cut short by a new first byte is forwarded with its hop
+count decremented and not performed. Opcode 3 and packets for other blocks pass with only their hop count changed.
 
 Address map
 ~~~~~~~~~~~
@@ -360,7 +362,10 @@ Address map
 Here c is the address's bits [11:8]. Channel number 0xf writes every channel at once (the same sine table in every
 channel is the usual case); a read of channel 0xf is an address error. Every other address, a channel >= N, and a
 write or broadcast write to ``ID`` or ``STATUS`` give an address error. Reads return the value zero-extended to 64
-bits, and writes take the low bits of the data. The settings registers are shadow registers. Writes to them are
+bits, and writes take the low bits of the data. A malformed command is counted in ``ERRORS`` on the ``clk_seq`` edge after
+the one that accepts it. A read of ``ERRORS`` takes the count in the ``clk_syn`` cycle that a ``STATUS`` read decided at
+the same edge would take (below), and a write clears it on the ``clk_seq`` edge after that cycle. The settings registers
+are shadow registers. Writes to them are
 always performed and take effect at the channel's next command start (see `Commands`_), except that the shadow bias
 sets the idle code at once.
 
@@ -372,24 +377,27 @@ and the channel stays busy across the cut. Frame steps and malformed commands ma
 clk_syn ends every busy span.
 
 A table access of a busy channel is refused at once with the busy status, and nothing is written. So tables are loaded
-while their channel is idle. A write to channel 0xf is refused if any channel is busy. If a pulse command reaches one of
-the channels at about the same time, that channel may refuse while the others take the write, and the status is then
-busy. Registers are always accessible.
+while their channel is idle. A write to channel 0xf is refused if any channel is busy, and its status is then busy: a
+channel busy in the first of the two cycles that the write checks (below) stops the write in every channel, and one
+that turns busy only in the second refuses alone while the others take the write. Registers are always accessible.
 
 ``STATUS`` lets software see in one read which channels are busy, instead of learning it from a refused table access.
-Bit c is 1 if channel c is busy in the clk_syn cycle that the read takes. A ring access is decided at a clk_ring edge
-but acts in clk_syn only after the bridge's synchroniser, so the read takes one cycle that begins more than 13 ns and
-at most 16 ns after the clk_ring edge that registers byte 12. Which of these cycles it is depends on the phase between
-the clocks, and the last one allows for a synchroniser that resolves a cycle late. A table access decided at the same
-edge checks the cycles that begin more than 12 ns and at most 15 ns after it, and is refused if its channel is busy in
-any of them. A ``STATUS`` read and a table access of the same channel, in neighbouring packets for example, therefore
-agree whenever the channel's busy state holds from the first cycle that either of them may check to the last.
+Bit c is 1 if channel c is busy in the clk_syn cycle that the read takes. A ring access is decided at the clk_ring edge
+that registers byte 12, crosses to clk_syn at the next clk_ring edge and acts only after the bridge's synchroniser. So
+the read takes one cycle that begins more than 3 ns and at most 6 ns after that next edge. Which of these cycles it is
+depends on the phase between the clocks, and the last one allows for a synchroniser that resolves a cycle late. A
+table access decided at the same edge checks two neighbouring cycles among those that begin more than 2 ns and at
+most 5 ns after the next edge, which two depending on the phase and the synchroniser. It is refused if its channel is
+busy in either of them, and performed otherwise. At 100 MHz these windows begin 13 to 16 ns and 12 to 15 ns after the
+deciding edge. A ``STATUS`` read and a table access of the same channel, in neighbouring packets for example,
+therefore agree whenever the channel's busy state holds from the first cycle that either of them may check to the
+last.
 
-As an example, take a ``STATUS`` read whose byte 12 is registered at 9,644.3 ns. It takes cycle 9,658, 9,659 or 9,660.
-A pulse of channel 0 accepted at T = 9,654 is busy from cycle 9,656, and bit 0 reads 1. With T = 9,658 the channel is
-busy from cycle 9,660, and bit 0 may read either way. With T = 9,660 it reads 0. At the end of a pulse, bit 0 reads 0
-if the last sample is in cycle 9,657 or earlier, either way if it is in cycle 9,658 or 9,659, and 1 if it is in cycle
-9,660 or later.
+As an example, take a ``STATUS`` read whose byte 12 is registered at 9,644.3 ns, with the next clk_ring edge at
+9,654.3 ns. It takes cycle 9,658, 9,659 or 9,660. A pulse of channel 0 accepted at T = 9,654 is busy from cycle 9,656,
+and bit 0 reads 1. With T = 9,658 the channel is busy from cycle 9,660, and bit 0 may read either way. With T = 9,660 it
+reads 0. At the end of a pulse, bit 0 reads 0 if the last sample is in cycle 9,657 or earlier, either way if it is in
+cycle 9,658 or 9,659, and 1 if it is in cycle 9,660 or later.
 
 Where requests meet
 -------------------
@@ -437,8 +445,10 @@ Resets
 Each reset input is asynchronous at the port and is synchronised into its own clock domain. A reset of one domain is
 also passed to the others, and the block staggers it so that no port accepts a transfer while the logic behind it is in
 reset or about to be: ``cmd_ready`` drops first, the logic behind it is reset only after ``cmd_ready`` has been low for a
-``clk_seq`` edge, and release runs the other way. The three resets may be asserted in any combination and order. At
-power-up all three are asserted together.
+``clk_seq`` edge, and release runs the other way: ``cmd_ready`` is low from the third ``clk_seq`` edge after
+``rst_syn_n`` or ``rst_seq_n`` falls, and the logic behind it is reset from the fifth. The three resets may be asserted
+in any combination and order. Each reset input is held low for at least 20 ns, ``rst_ring_n`` for at least three
+``clk_ring`` cycles. At power-up all three are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -448,31 +458,37 @@ power-up all three are asserted together.
      - traffic in flight
    * - ``rst_seq_n`` alone
      - command port, credits, ``ERRORS``, the report FIFO (both halves), the virtual-Z port
-     - pulses already accepted play to the end but give no report; a word being offered on ``vz_*`` is withdrawn, since
-       this is the port's own domain
+     - commands already accepted start at their s0; pulses play to the end but give no report; a word being offered on
+       ``vz_*`` is withdrawn, since this is the port's own domain; ring accesses are performed as usual, and ``ERRORS``
+       reads 0
    * - ``rst_syn_n`` alone
      - channels, accumulators, active and shadow settings, dispatch, the report FIFO entries not yet offered, the clk_syn
        half of the ring bridge
      - every command accepted and not finished is abandoned at once with its report; ``flux_valid`` goes low; the pair
        being offered on ``vz_*`` stays and completes its handshake; credits are restored to the number of free entries;
-       ring accesses are refused busy
+       ring accesses are refused busy, and a write that has already acted answers performed
    * - ``rst_ring_n`` alone
      - ring node and the ring half of the bridge
      - the packet passing through is lost and ``ring_out`` is 0; an access that the clk_syn side had already performed
-       stays performed; the rest of the block runs on
+       stays performed; an access decided at one of the first two ``clk_ring`` edges after ``rst_ring_n`` falls may still
+       be performed, though its status is lost; the rest of the block runs on
 
 During a reset of ``clk_syn`` ``flux_code`` is 0 and ``flux_valid`` is 0. Tables keep their contents through every
 reset. After the reset ``flux_code`` stays 0 until it changes to the idle code of bias 0, within 64 cycles, and no
 sample that was in flight at the reset ever reaches the port.
 
 First access after each reset
-   - ``clk_seq`` or ``clk_syn``: ``cmd_ready`` rises once both domains are out of reset; a command offered in the first
-     cycle in which ``cmd_ready`` is high is accepted and starts at its s0.
+   - ``clk_seq`` or ``clk_syn``: ``cmd_ready`` rises once both domains are out of reset, within five ``clk_seq`` cycles
+     of the later release; a command offered in the first cycle in which ``cmd_ready`` is high is accepted and starts at
+     its s0.
    - ``clk_ring``: a packet whose first byte arrives in the first ``clk_ring`` cycle after ``rst_ring_n`` is released is
-     forwarded and performed normally.
+     forwarded and performed normally. A packet whose first byte arrives in the ``clk_ring`` cycle in which
+     ``rst_ring_n`` is released is either lost or forwarded and performed normally.
    - A ring access is decided at the ``clk_ring`` edge that registers the packet's byte 12. If ``rst_syn_n`` has been
-     low for four ``clk_ring`` cycles or more at that edge, the access is refused busy. One decided within eight
-     ``clk_ring`` cycles after ``rst_syn_n`` is released may still be refused busy, and any later one is performed.
+     low for four ``clk_ring`` cycles or more at that edge, the access is refused busy, whatever its address. One
+     decided less than four ``clk_ring`` cycles before ``rst_syn_n`` falls, or less than four into it, may be performed
+     or refused busy, and a refused access changes nothing. One decided within eight ``clk_ring`` cycles after
+     ``rst_syn_n`` is released may still be refused busy, and any later one is performed.
 
 Throughput
 ----------
