@@ -18,7 +18,7 @@ both windows.
 Bench runs
 ----------
 
-Each run is named by its plusargs. The twelve runs take about 4 s together on this machine.
+Each run is named by its plusargs. The twelve runs take about 5 s together on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Each run is named by its plusargs. The twelve runs take about 4 s together on th
    * - ``test=reset_phases``
      - each reset at each of the four clk_syn phases of a clk_seq cycle with ``cmd_valid`` held high; the first access
        after each reset; ``flux_code`` held at 0 after a clk_syn reset until the idle code; ring writes decided late in
-       a clk_syn reset refused busy
+       a clk_syn reset refused busy; 98 writes raced by ``rst_syn_n`` (below)
    * - ``test=review_cases``
      - the second-review cases: same start cycle, spacing under 16 cycles, a pulse's own phase, a frame step inside a
        pulse, half length 0 and 1,024, a clk_syn reset while the second word of a pair waits
@@ -67,6 +67,17 @@ Each run is named by its plusargs. The twelve runs take about 4 s together on th
 The four-state simulation (``make four-state``) starts every flop at X in Icarus, releases the resets together and
 then each alone, and checks that no control output is unknown in any clk_syn cycle. Its self-test builds a copy whose
 regional gates never open and sees it fail.
+
+Writes raced by a clk_syn reset
+   The last part of ``test=reset_phases`` lets ``rst_syn_n`` fall 0.3 to 40.3 ns after the deciding edge of a write,
+   in steps of 1 ns at alternating half-cycle phases, and holds it low for 64 ns: 41 sine or envelope table writes to
+   one channel or to 0xf, each to an entry of its own, and 41 ``ERRORS`` clears, each after three malformed commands
+   and a read of the count. Sixteen more envelope writes go to a channel that a pulse accepted at T makes busy from
+   T + 2, the second of the two cycles the write checks, with ``rst_syn_n`` falling from 3.9 ns before T to 3.6 ns
+   after it. The vector file leaves each write's status open and the read values unknown. The bench reads each entry
+   or the count again after the release and requires status 1 with the written value, or status 2 with the value
+   from before the write; any other status fails. It prints how many writes it judged and how many were performed,
+   and fails unless it judged all of them.
 
 Mutants and coverage
 --------------------
@@ -110,7 +121,7 @@ against the 15% limit, so a gate that closes late or not at all in one region ca
 three. Each is kept as a patch in ``tests/gate_mutants/``, in the exact form of signoff's draw: the inverted
 ``table_active`` in channel 1 alone, the stuck ``enable`` in channel 3's wake register alone and the inverted compare
 in the shared region's counter alone. In the workload the inverted compare keeps the shared gate open at every edge
-after the reset, so it does more than close late. Coverage reaches 99.1% of lines and 98.6% of branches and runs
+after the reset, so it does more than close late. Coverage reaches 99.1% of lines and 99.0% of branches and runs
 in CI with the bench and the mutants.
 
 Checks on the layout
