@@ -71,8 +71,8 @@ regional gates never open and sees it fail.
 Writes raced by a clk_syn reset
    The last part of ``test=reset_phases`` lets ``rst_syn_n`` fall 0.3 to 40.3 ns after the deciding edge of a write,
    in steps of 1 ns at alternating half-cycle phases, and holds it low for 64 ns: 41 sine or envelope table writes to
-   one channel or to 0xf, each to an entry of its own, and 41 ``ERRORS`` clears, each after three malformed commands
-   and a read of the count. Sixteen more envelope writes go to a channel that a pulse accepted at T makes busy from
+   one channel or to 0xf, every third a broadcast write, each to an entry of its own, and 41 ``ERRORS`` clears, each
+   after three malformed commands and a read of the count. Sixteen more envelope writes go to a channel that a pulse accepted at T makes busy from
    T + 2, the second of the two cycles the write checks, with ``rst_syn_n`` falling from 3.9 ns before T to 3.6 ns
    after it. The vector file leaves each write's status open and the read values unknown. The bench reads each entry
    or the count again after the release and requires status 1 with the written value, or status 2 with the value

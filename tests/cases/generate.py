@@ -788,8 +788,8 @@ def reset_grid(time):
 def reset_races(sc, t, count=41, hold=64):
     """rst_syn_n falls 0 to 40 ns after the decision of a table write, and of an ERRORS clear, and stays low for
     `hold` ns. A read after the release must show the write's effect if it answered performed, and no effect if
-    it answered busy. Each table write goes to an entry of its own, loaded first; an ERRORS clear follows three
-    malformed commands and a read of the count."""
+    it answered busy. Each table write goes to an entry of its own, loaded first, and every third is a broadcast
+    write; an ERRORS clear follows three malformed commands and a read of the count."""
     entries = []
     for index in range(count):
         table = pm.TABLE_SINE if index % 2 == 0 else pm.TABLE_ENVELOPE
@@ -828,8 +828,8 @@ def reset_races(sc, t, count=41, hold=64):
                 pre = sc.free_packet(sc.ring_after(t + 60), pm.RING_READ, 0x0001)
                 write = sc.free_packet(pre["ring"] + 13, pm.RING_WRITE, 0x0001, 0, either=True)
             else:
-                write = sc.free_packet(sc.ring_after(t), pm.RING_WRITE, table_address(table, channel, low), new,
-                                       either=True)
+                opcode = pm.RING_BROADCAST if index % 3 == 2 else pm.RING_WRITE
+                write = sc.free_packet(sc.ring_after(t), opcode, table_address(table, channel, low), new, either=True)
             decision = write["decision"]
             cycle, half = reset_grid(decision + index + 0.5 * (index % 2))
             offset_ps = round((cycle + 0.1 + 0.5 * half - decision) * 1000)
