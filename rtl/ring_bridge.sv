@@ -160,7 +160,11 @@ module ring_bridge #(
       if (state != ANSWER) begin
         result_status <= |busy_seen ? OUTCOME_BUSY : OUTCOME_DONE;
         acknowledge <= request_seen;
-        state <= request_seen ? ANSWER : IDLE;
+        if (request_seen) begin
+          state <= ANSWER;
+        end else begin
+          state <= IDLE;
+        end
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
         state <= IDLE;
