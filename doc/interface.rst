@@ -445,7 +445,7 @@ Resets
 Each reset input is asynchronous at the port and is synchronised into its own clock domain. A reset of one domain is
 also passed to the others, and the block staggers it so that no port accepts a transfer while the logic behind it is in
 reset or about to be: ``cmd_ready`` drops first, the logic behind it is reset only after ``cmd_ready`` has been low for a
-``clk_seq`` edge, and release runs the other way: ``cmd_ready`` is low from the third ``clk_seq`` edge after
+``clk_seq`` edge, and release runs the other way. ``cmd_ready`` is low from the third ``clk_seq`` edge after
 ``rst_syn_n`` or ``rst_seq_n`` falls, and the logic behind it is reset from the fifth. The three resets may be asserted
 in any combination and order. Each reset input is held low for at least 20 ns, ``rst_ring_n`` for at least three
 ``clk_ring`` cycles. At power-up all three are asserted together.
@@ -466,7 +466,8 @@ in any combination and order. Each reset input is held low for at least 20 ns, `
        half of the ring bridge
      - every command accepted and not finished is abandoned at once with its report; ``flux_valid`` goes low; the pair
        being offered on ``vz_*`` stays and completes its handshake; credits are restored to the number of free entries;
-       ring accesses are refused busy, and a write that has already acted answers performed
+       ring accesses are refused busy, but a write that has already acted answers what it did (performed, or busy where
+       its channel refused it)
    * - ``rst_ring_n`` alone
      - ring node and the ring half of the bridge
      - the packet passing through is lost and ``ring_out`` is 0; an access that the clk_syn side had already performed

@@ -127,8 +127,8 @@ gate's enable comes straight from its wake register, which sits on the ungated b
 wake register is placed freely between the command intake and its gate (see Floorplan), and ``make clock-report``
 checks the enable's setup and hold at every gate. That path loses the difference between leaf and gate latency
 (about 200 ps) and still has 500 ps or more to spare, so nothing but that register may drive an enable. Ungated clk_syn flops are the phase accumulators, the wake
-registers, the dispatch capture registers and the clk_syn half of the ring bridge, about 2% of the clk_syn flops
-against the limit of 15%.
+registers, the dispatch capture registers and the clk_syn half of the ring bridge, about 8% of the clk_syn flops
+(620 of 7,917 in the released block, run 025) against the limit of 15%.
 
 Clock trunk and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
