@@ -274,3 +274,10 @@ Known gaps
   earlier passes it. A copy of the RTL whose busy span ends with the last sample's C21 tag instead of the port register
   passed every run.
 - ``STATUS`` is not read during a reset or in the eight ring cycles after one.
+- The raced writes start 0.3 ns after the deciding edge, so no test has ``rst_syn_n`` fall shortly before a write is
+  decided. Reads raced by the reset and settings writes raced by it are not judged, since a read changes nothing and
+  the reset clears the settings.
+- Several rules of the interface specification are stated more exactly than the bench judges them: ``cmd_ready``
+  high whenever an entry is free, the first report word within two ``clk_seq`` cycles of the last sample, the
+  ``clk_seq`` edges at which ``cmd_ready`` drops and the logic is reset, and an access decided in the first two
+  ``clk_ring`` edges of ``rst_ring_n``. No run measures these bounds at their edges.
