@@ -193,7 +193,7 @@ gated) and 11.8 ps earlier (shared gated) than that estimate, where run 017's ha
 SS without the derate they now lie between 248.9 ps (channel 3 gated) and 264.2 ps (channel 1 ungated).
 
 The ungated registers hang on the ungated buffers by where they were placed when the trunk was built, not by module. In
-run 020 there are 619 of them, 7.8% of the clk_syn registers, against about 2% in the plan. The phase accumulators alone
+run 020 there are 619 of them, 7.8% of the clk_syn registers. The phase accumulators alone
 are 4.0%, and the clk_syn half of the ring bridge, which holds the copied access and its result, is another 2.2%. With
 the channels in their regions, each phase accumulator hangs on its own channel's buffer, but for six registers near a
 region boundary (five of channel 0's on channel 1's buffer and one of channel 3's on channel 2's). Placement puts the
