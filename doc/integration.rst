@@ -5,15 +5,10 @@ The block is delivered as a hard macro, ``pms``, of 410.40 x 82.08 um, to be pla
 sequencer and the flux DAC array. Eight copies serve the chip's 32 couplers. These notes give what the chip team needs
 beyond the interface specification.
 
-Every figure below comes from run 020, one ``make signoff`` from an empty build folder at commit 328c372. That commit
-has the fixed pin plan, each channel placed in its own region, SLVT buffers and gates on the clock trunk and trees, and
-an early timing view beside the late one at each corner. In run 020, timing in the functional mode met setup and hold at
-every corner, and of the project's own checks on the routed block, the scan shift, four-state simulation, clock report,
-gate check, block figures and power windows passed. Two changes made after the run leave its layout as it is. The shift
-constraints now take the reset ports as asynchronous, as the functional ones do, and ``make views`` corrects the
-clock-to-output tables for the resistance of the pin wires (see Views). With the new shift constraints, the sign-off on
-run 020's build failed only on ``rebuilt``, the comparison of the committed views with those that the run built. The
-views check passes at all three corners on run 020's views as committed.
+Every figure below comes from run 024, one ``make signoff`` from an empty build folder at commit 0f93f9d. Run 025,
+the release build at 308bfd7, repeated it byte for byte from the synthesized database to the final one and the views,
+and ended SIGNOFF PASS with every project check on the routed block passing. In both runs timing met setup and hold
+in both modes at every corner.
 
 Registers
 ---------
@@ -39,23 +34,21 @@ specification (Address map) gives the channels' settings and tables and the timi
    * - 0x0002
      - ``STATUS``
      - read
-     - bit c is 1 while channel c plays a pulse, so that a table access of channel c would be refused busy (release
-       1.4)
+     - bit c is 1 while channel c is busy with a pulse, so that a table access of channel c would be refused busy
 
 A write or a broadcast write to ``ID`` or ``STATUS`` answers with the address-error status. Tables are loaded while
-their channel is idle, and a loader can read ``STATUS`` first instead of retrying a refused access. Release 1.3 answered
-a read of 0x0002 with the address-error status.
+their channel is idle, and a loader can read ``STATUS`` first instead of retrying a refused access. Releases up to 1.3
+answered every access of 0x0002 with the address-error status.
 
 Views
 -----
 
-Release 1.4 (run 023) is release 1.3's layout with the ``STATUS`` ECO. Its LEF is release 1.3's byte for byte, so the
-pin table, the outline and the placement rules below stand. Its six Liberty views differ from release 1.3's by at most
-0.1 ps in their arcs and 4.5 um2 in area. The timing figures below, from run 020, moved by less than 1 ps.
+The LEF is byte for byte that of releases 1.3 and 1.4, so the pin table, the outline and the placement rules below
+stand. The six Liberty views are new and replace the earlier ones, as do the GDS, the netlist and the SPEF files.
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``. The LEF and the six Liberty
 files are committed under ``views/`` as well, and the sign-off requires them to equal the built ones byte for byte.
-Those committed are run 020's, written from its routed database by the corrected ``make views`` described below.
+Those committed are run 024's.
 
 .. list-table::
    :header-rows: 1
@@ -100,31 +93,31 @@ The chip reads the late view for setup and the early view for hold. In OpenSTA t
    read_liberty -max pms_FF.lib
    read_liberty -min pms_FF_early.lib
 
-and a flow with delay corners takes them as the late and the early library of the corner. On run 020's views as
-committed, OpenSTA times a rising ``cmd_ready`` at FF 220.09 ps after ``clk_seq`` under min and 238.35 ps after it
-under max. A chip that reads only the late view gets the latest arrival for hold, which on run 020's block lies up to
-38.9 ps at SS and 18.3 ps at FF after the earliest arrival at the SDC's 10 fF load, both on ``cmd_ready``.
+and a flow with delay corners takes them as the late and the early library of the corner. On run 024's views as
+committed, OpenSTA times a rising ``cmd_ready`` at FF 223.76 ps after ``clk_seq`` under min and 244.50 ps after it
+under max. A chip that reads only the late view gets the latest arrival for hold, which on run 024's block lies up to
+45.2 ps at SS and 20.7 ps at FF after the earliest arrival at the SDC's 10 fF load, both on ``cmd_ready``.
 
 We use two files because OpenSTA cannot take the early arcs as a second timing group in one file. It matches the timing
 groups of a cell by their pins, role and conditions when it links the library to a corner, so the second of two
 ``rising_edge`` groups from the same clock gets the first group's tables and is never used. The setup and hold arcs at
 the inputs needed no change. ``write_timing_model`` already forms setup from the latest data path to each register and
 hold from the earliest, keeping the largest requirement of each. The early view keeps the late view's transition
-tables, since an output's min slew lies at most 1.87 ps below its max slew at SS (0.74 ps at FF).
+tables, since in run 024 an output's min slew lies at most 2.38 ps below its max slew at SS (0.89 ps at FF).
 
 ``write_timing_model`` puts the whole capacitance of an output net at its driver, so its tables leave out the delay that
-the pin wire's resistance adds in charging the chip's load. Some flux pins stand far from their output buffers, in run
-020 up to 63 um in Manhattan distance (``flux_valid[1]``), and run 020's uncorrected views put those outputs up to 6.2
-ps (SS) and 7.8 ps (FF) earlier than the block. ``make views`` therefore times the block's own latest and earliest
-arrival at every output at the SDC's 10 fF load and moves each late and early clock-to-output table by its error there,
-in proportion to the table's load beyond the pin's own capacitance. The tables are exact at 10 fF, and at other loads
-the correction is that linear share, which no check covers.
+the pin wire's resistance adds in charging the chip's load. Some flux pins stand far from their output buffers (in run
+020 up to 63 um in Manhattan distance, ``flux_valid[1]``), and uncorrected views put those outputs earlier than the
+block, in run 024 by up to 3.7 ps at SS and 3.0 ps at FF (``flux_code[48]``). ``make views`` therefore times the block's
+own latest and earliest arrival at every output at the SDC's 10 fF load and moves each late and early clock-to-output
+table by its error there, in proportion to the table's load beyond the pin's own capacitance. The tables are exact at
+10 fF, and at other loads the correction is that linear share, which no check covers.
 
 ``make views-check`` places the macro alone in a wrapper at each corner, reads both views as above under the block's
 SDC without derates and uncertainty, and requires every figure of the views to agree with the block's own timing
 within 1 ps or 1% of the figure, whichever is larger. It compares the latest arrival at each output under max and the
 earliest under min, and the setup and hold at each input. It also reports how far the early arcs lie below the late
-ones. The wrapper loads every output with the SDC's 10 fF, the load at which the tables are corrected. On run 020's
+ones. The wrapper loads every output with the SDC's 10 fF, the load at which the tables are corrected. On run 024's
 views as committed the check passed at all three corners, and its self-test failed, as it should, on a late view with
 one arc slowed, on an early view whose ``cmd_ready`` arcs were replaced by the late ones and on a LEF view with one pin
 removed.
@@ -132,7 +125,7 @@ removed.
 .. list-table::
    :header-rows: 1
 
-   * - views check, run 020's views as committed
+   * - views check, run 024's views as committed
      - SS
      - FF
      - TT
@@ -145,17 +138,17 @@ removed.
      - 0
      - 0
    * - largest difference (ps)
-     - -0.001 (setup, ``ring_in[1]`` rise)
-     - -0.001 (setup, ``ring_in[1]`` fall)
-     - -0.001 (setup, ``scan_in[15]`` rise)
+     - -0.001 (setup, ``scan_in[15]`` fall)
+     - 0.001 (setup, ``cmd_data[65]`` rise)
+     - 0.001 (setup, ``ring_in[2]`` fall)
    * - early arcs below the late ones, at most (ps, ``cmd_ready`` rise)
-     - 38.9
-     - 18.3
-     - 26.1
+     - 45.2
+     - 20.7
+     - 29.1
    * - largest load correction in ``make views`` (ps)
-     - 6.18 (``flux_valid[1]`` rise)
-     - 7.80 (``flux_valid[1]`` fall)
-     - 6.31 (``flux_valid[1]`` fall)
+     - 3.70 (``flux_code[48]`` rise)
+     - 2.95 (``flux_code[48]`` fall)
+     - 3.08 (``flux_code[48]`` rise)
 
 A negative difference means that the view is earlier than the block. Every clock-to-output figure, latest and
 earliest, lies within 0.001 ps of the block's own at every corner. The check also reports that ``scan_en`` and
@@ -262,23 +255,23 @@ the ring. A copy takes a packet whose hop count has reached 0, so the copy that 
 addressed with hop count k - 1. The block's SDC gives ``ring_in`` and ``ring_out`` 4.5 ns outside each, which leaves
 5.2 ns inside on either side of the 10 ns cycle. Two copies connected directly do not fit that split (5.2 ns in one
 plus 5.2 ns in the next), so the chip must time the copy-to-copy ring paths with the copies' timing views. In run
-020's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 314 to 411 ps at the smallest load of the table (1.44 fF).
-That is about 100 ps more than in release 1.2, because the ring's output registers now sit in the shared region,
-about 180 um from the east edge.
+024's ``pms_SS.lib``, ``ring_out`` follows ``clk_ring`` by 325 to 387 ps at the smallest load of the table (1.44 fF).
+The ring's output registers that drive these pins sit in the shared region, about 200 um from the east edge.
 
 Clocks
 ------
 
 clk_syn and clk_seq must come from the same PLL with aligned rising edges. The block times every path between them at
 1 ns with both clock pins taken at the same instant, so any skew that the chip adds between the two pins comes
-straight off the crossing paths' margins. In run 020 (timing of the final database with its extracted parasitics and
-the functional SDC, ``make worst-paths``) the worst crossing kept +82.2 ps of setup at SS, from clk_syn to clk_seq.
-Hold at FF is the tighter side and is not symmetric. A path from clk_seq to clk_syn kept +10.9 ps (into
-``u_reset_ctrl/syn_reset``, and +11.2 ps into ``u_dispatch/start_phase[10]``) and a path from clk_syn to clk_seq kept
-+27.2 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore deliver clk_syn to the block's pin no
-more than 10 ps after clk_seq, and clk_seq no more than 27 ps after clk_syn. clk_ring is asynchronous to both.
+straight off the crossing paths' margins. In run 024 (timing of the final database with its extracted parasitics and
+the functional SDC, ``make worst-paths``) the worst crossing kept +57.3 ps of setup at SS, from clk_seq to clk_syn
+(``u_cmd_intake/command[21]`` to ``u_dispatch/start_amplitude[1]``), which is also the block's worst setup path. Hold
+at FF is the tighter side and is not symmetric. A path from clk_seq to clk_syn kept +12.2 ps (into
+``u_dispatch/toggle_seen``, and +20.0 ps into ``u_reset_ctrl/seq_reset_syn``) and a path from clk_syn to clk_seq kept
++30.2 ps, both beyond the 10 ps hold uncertainty. At FF the chip must therefore deliver clk_syn to the block's pin no
+more than 12 ps after clk_seq, and clk_seq no more than 30 ps after clk_syn. clk_ring is asynchronous to both.
 
-Inside the block the two clocks reach the registers of a crossing path within 21.5 ps of each other at SS and 36.9 ps
+Inside the block the two clocks reach the registers of a crossing path within 19.7 ps of each other at SS and 36.2 ps
 at FF (``make clock-report``, against the specification's 80 ps).
 
 Clock latency
@@ -286,91 +279,91 @@ Clock latency
 
 The specification limits the insertion delay from the block's clock pins to its registers and SRAM clock pins to 350
 ps at SS, so that the DAC array's capture clock can be matched to it. The table gives the range that the chip's clock
-plan must match, as latest rising arrivals on run 020's final database with its extracted parasitics and the
+plan must match, as latest rising arrivals on run 024's final database with its extracted parasitics and the
 functional SDC. The clock rows and the SRAM row are those of ``make clock-report``, whose clk_syn row includes the
 twelve SRAM clock pins. The derated columns apply the SDC's 5% late derate to cells and wires. The flux port registers
-are the 68 registers that drive ``flux_code`` and ``flux_valid``, measured in an OpenSTA session per corner on the
-same database with the same parasitics and SDC.
+are the 68 registers that drive ``flux_code`` and ``flux_valid``. Their row is still run 020's, measured in an OpenSTA
+session per corner on that run's database, since run 024 had no such session. The flux output budget below gives run
+024's flux registers as the sign-off measures them.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks (ps, run 020)
+   * - sinks (ps, run 024)
      - SS
      - SS, 5% derate
      - FF
      - FF, 5% derate
-   * - clk_syn, 7,928 pins, min / mean / max
-     - 238.8 / 254.6 / 273.7
-     - 250.7 / 267.3 / 287.4
-     - 146.0 / 168.4 / 189.1
-     - 153.3 / 176.8 / 198.5
+   * - clk_syn, 7,929 pins, min / mean / max
+     - 229.4 / 243.5 / 261.8
+     - 240.9 / 255.7 / 274.9
+     - 142.9 / 160.4 / 179.0
+     - 150.0 / 168.4 / 187.9
    * - clk_seq, 188 pins, min / mean / max
-     - 231.7 / 237.1 / 242.7
-     - 243.3 / 249.0 / 254.8
-     - 132.3 / 137.6 / 143.1
-     - 139.0 / 144.5 / 150.2
+     - 230.2 / 236.9 / 242.6
+     - 241.7 / 248.7 / 254.7
+     - 131.0 / 137.5 / 142.8
+     - 137.6 / 144.4 / 149.9
    * - SRAM clock pins (clk_syn), 12 pins, min / max
-     - 244.7 / 271.3
-     - 257.0 / 284.9
-     - 161.2 / 178.3
-     - 169.3 / 187.2
-   * - flux port registers (clk_syn), 68 pins, min / mean / max
+     - 229.4 / 254.9
+     - 240.9 / 267.7
+     - 148.8 / 164.8
+     - 156.2 / 173.1
+   * - flux port registers (clk_syn), 68 pins, min / mean / max, run 020
      - 240.3 / 252.1 / 264.7
      - 252.3 / 264.7 / 277.9
      - 158.8 / 169.7 / 179.3
      - 166.7 / 178.2 / 188.2
    * - clk_ring, 246 pins, min / mean / max
-     - 78.1 / 80.7 / 84.8
-     - 82.0 / 84.7 / 89.0
-     - 48.1 / 50.4 / 53.8
-     - 50.5 / 52.9 / 56.5
+     - 80.5 / 84.7 / 88.2
+     - 84.5 / 88.9 / 92.6
+     - 49.5 / 53.6 / 57.2
+     - 51.9 / 56.3 / 60.0
 
-The largest insertion at SS with the derate is 287.4 ps on clk_syn and 254.8 ps on clk_seq, so both clocks meet the
-350 ps limit in run 020. The skew within clk_syn is 34.9 ps at SS and 43.0 ps at FF.
+The largest insertion at SS with the derate is 274.9 ps on clk_syn and 254.7 ps on clk_seq, so both clocks meet the
+350 ps limit in run 024. The skew within clk_syn is 32.4 ps at SS and 36.1 ps at FF.
 
 Flux output budget
 ~~~~~~~~~~~~~~~~~~
 
-The SDC counts the 400 ps outside the flux outputs from clk_syn's mean arrival over all its 7,916 registers, not from
+The SDC counts the 400 ps outside the flux outputs from clk_syn's mean arrival over all its 7,917 registers, not from
 the flux registers' own mean and not from each channel's. It does so through the sign-off's ``at_mean_arrival``, which
 names the register whose arrival lies nearest that mean as the reference pin of all 68 flux ports, so one figure
 serves all four channels. The sign-off takes a register's arrival as the middle of its early and late arrival under the
-SDC's derates, which puts every figure in the table below about 6 ps (SS) and 3 ps (FF) under the latest rising
-arrivals without the derate in the latency table. Each flux path is timed from its own register's clock arrival
-against that one reference, so a channel whose registers are clocked later than the mean (channel 1) has the difference
-taken from its margin already.
+SDC's derates, which puts the block's mean about 6 ps (SS) and 3 ps (FF) under the mean of the latest rising arrivals
+without the derate in the latency table. Each flux path is timed from its own register's clock arrival against that
+one reference, so a channel whose registers are clocked later than the mean (channel 1) has the difference taken from
+its margin already.
 
 .. list-table::
    :header-rows: 1
 
-   * - mean clock arrival (ps, run 020, as the sign-off measures it)
+   * - mean clock arrival (ps, run 024, as the sign-off measures it)
      - SS
      - FF
-   * - clk_syn, 7,916 registers: the reference of every flux output
-     - 248.7
-     - 165.2
+   * - clk_syn, 7,917 registers: the reference of every flux output
+     - 237.7
+     - 157.2
    * - channel 0, 17 flux registers
-     - 243.5
-     - 165.2
+     - 231.9
+     - 156.4
    * - channel 1, 17 flux registers
-     - 256.6
-     - 175.1
+     - 244.0
+     - 165.5
    * - channel 2, 17 flux registers
-     - 247.0
-     - 166.7
+     - 234.5
+     - 156.6
    * - channel 3, 17 flux registers
-     - 237.6
-     - 158.7
+     - 227.4
+     - 150.8
 
 The DAC array's capture clock should therefore follow the block's clk_syn pin by the block's mean, the same for every
-channel. The channels' own means differ by up to 19.0 ps at SS and 16.4 ps at FF, and within a channel the flux
-registers lie within 6.3 ps of each other at SS except in channel 3 (14.0 ps). The sign-off's port skew check measures
+channel. The channels' own means differ by up to 16.6 ps at SS and 14.7 ps at FF, and within a channel the flux
+registers lie within 6.0 ps of each other at SS except in channel 0 (10.6 ps). The sign-off's port skew check measures
 each port register against the same block mean on the same basis. Over clk_syn's 96 port registers (the 68 flux
-registers and those at the clk_syn scan ports) the farthest lay 13.8 ps from it at SS (a channel 3 flux register at
-235.0 ps) and 10.6 ps at FF (a channel 1 flux register at 175.8 ps), against the sign-off's limit of 50 ps. The sessions
-on the final database gave the same means (248.74 and 165.16 ps) and the same largest distances of a flux register
-from them (13.78 and 10.65 ps).
+registers and those at the clk_syn scan ports) the farthest lay 12.5 ps from it at SS (a channel 3 flux register at
+225.2 ps) and 10.5 ps at FF (a channel 1 flux register at 167.8 ps), against the sign-off's limit of 50 ps. The table
+is taken from the arrivals that the sign-off's timing session records for every register at each corner.
 
 Resets
 ------
@@ -378,14 +371,16 @@ Resets
 Each reset pin is asynchronous and active low, and is synchronised inside into its own clock domain. At power-up all
 three are asserted together with every clock running, because every register resets synchronously and the regional clock
 gates are held open only while clk_syn is in reset. The four-state run holds them for 100 ns (ten ``clk_ring`` cycles),
-and in run 020 it found no control output unknown after their release. The chip should hold them at least that long.
-They may be released in any order. The block's constraints take the three reset pins as asynchronous in both modes. Each
-pin's path to the first stage of its synchroniser is bounded (1 ns in the functional mode, one 10 ns cycle in the shift
-mode) and has no hold check, since that stage has no hold requirement against an asynchronous edge.
+and in run 025 it found no control output unknown after their release. The chip should hold them at least that long.
+They may be released in any order. The block's constraints take the three reset pins as asynchronous in both modes.
+Each pin's path to the first stage of its synchroniser is bounded (1 ns in the functional mode, one 10 ns cycle in the
+shift mode) and has no hold check, since that stage has no hold requirement against an asynchronous edge.
 
 Afterwards each reset can be asserted alone. The block drops ``cmd_ready`` before it resets the logic behind the
 command port and raises it last on release, so the sequencer needs no reset order of its own. What each reset does to
-traffic in flight is in the interface specification, section Resets.
+traffic in flight is in the interface specification, section Resets. One case differs from earlier releases. A ring
+write that has already acted when ``rst_syn_n`` arrives now answers what it did, where earlier releases could answer
+busy although the table entry was written or ``ERRORS`` cleared.
 
 Because the copies share one ring, ``rst_ring_n`` of any copy interrupts the ring for all of them. While it is low,
 and for the 16 ``clk_ring`` cycles after its release, that copy's ``ring_out`` is 0 and the packets passing through it
@@ -400,22 +395,22 @@ The supply pins are horizontal M8 straps, six for VDD and six for VSS, 1.6 um wi
 14.4 um pitch. They stop short of the east and west edges, so the straps of neighbouring copies do not touch, and the
 chip's grid reaches them from above.
 
-``make power-windows`` measured run 020's block at SS in two windows of the workload bench, with its simulated
+``make power-windows`` measured run 024's block at SS in two windows of the workload bench, with its simulated
 activity and the extracted parasitics. The standard cells are analysed in full, and the SRAM rows are estimates (see
 SRAM views).
 
 .. list-table::
    :header-rows: 1
 
-   * - power at SS (mW, run 020)
+   * - power at SS (mW, run 024)
      - full load, 9,788 to 11,776 ns
      - idle, 11,976 to 14,976 ns
    * - standard cells
-     - 23.83
-     - 3.11
+     - 23.71
+     - 3.14
    * - of which the clock tree
-     - 7.91
-     - 1.40
+     - 7.85
+     - 1.42
    * - 12 SRAMs at the specification's powers (estimate)
      - 28.0
      - 28.0
@@ -423,12 +418,11 @@ SRAM views).
      - 33.8
      - 1.6
 
-The idle standard-cell power is 13.07% of full load, against the specification's 15%. Idle power rose by 0.42 mW from
-release 1.2 (12.10%), 0.28 mW of it the leakage of the SLVT clock cells, which leak more than the LVT cells they
-replaced. The sign-off's own power analysis, averaged over the whole workload bench at SS, gives 44.2 mW for the
-block, 37.1 mW of it in the SRAMs (an estimate).
+The idle standard-cell power is 13.24% of full load, against the specification's 15%. The clock tree is the largest
+part of it (45%), and its SLVT buffers and gates leak more than LVT cells would. The sign-off's own power analysis,
+averaged over the whole workload bench at SS, gives 44.2 mW for the block, 37.1 mW of it in the SRAMs (an estimate).
 
-The block's static drop in run 020 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
+The block's static drop in run 024 was 0.73% (4.6 mV) on the worse rail, VDD, and 0.72% on VSS, with ideal supplies
 on the M8 straps and the SRAMs at the specification's powers. The specification limits the drop to 2.5% per rail, and
 the chip's drop down to the straps adds to the block's. The chip's grid may therefore drop at most 1.77% (about
 11.2 mV at 0.63 V) to the straps of every copy.
@@ -438,7 +432,7 @@ Scan
 
 The block has sixteen scan chains, each within one clock domain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 ASAP7's scan flop has only an inverted output, so each flop inverts, and a bit shifted in comes out after L shift
-edges, inverted when the chain length L is odd. The lengths in run 020 were:
+edges, inverted when the chain length L is odd. The lengths in run 024 were:
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +440,10 @@ edges, inverted when the chain length L is odd. The lengths in run 020 were:
    * - chains
      - clock
      - flops each
-   * - 0, 1, 3, 5, 7, 8, 10, 12
+   * - 0, 2, 4, 6, 8, 10, 12
      - clk_syn
      - 565
-   * - 2, 4, 6, 9, 11, 13
+   * - 1, 3, 5, 7, 9, 11, 13
      - clk_syn
      - 566
    * - 14
@@ -469,7 +463,7 @@ since the shift constraints (``pms_shift.sdc``) time the three domains as synchr
 4.0 ns outside the block in the 10 ns cycle, counted from each clock's mean arrival over all its registers. The reset
 pins are the exception, since they are asynchronous here as in the functional mode (see Resets). A full load of the
 longest chain takes 566 cycles (5.66 us). ``make scan-shift`` shifted a random pattern through all 16 chains of run
-020's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length was given one
+024's routed netlist (598 shift cycles at 10 ns), and its self-test failed every chain when each length was given one
 too long. The specification has no capture mode, so capture at any speed has not been constrained or checked.
 
 SRAM views
@@ -478,8 +472,8 @@ SRAM views
 The twelve SRAMs (``fakeram7_256x34``, ``fakeram_256x64`` and ``fakeram7_128x64``) have a typical Liberty view only,
 which serves every corner, and the kit has no layout for them, so ``pms.gds`` holds them as empty cells. The block's
 SDC gives them twice the derate of the logic (10%). Every figure that passes through a memory is therefore an estimate:
-setup and hold at the memories' pins (the thinnest in run 020, +3.2 ps of hold at FF into channel 3's coefficient
-memory, which is also the block's worst hold), the arcs of ``pms_SS.lib`` and ``pms_FF.lib`` through them, and the
+setup and hold at the memories' pins (the thinnest in run 024, +4.8 ps of hold at FF into channel 2's coefficient
+memory, against +3.5 ps for the block's worst hold), the arcs of ``pms_SS.lib`` and ``pms_FF.lib`` through them, and the
 power and IR drop above, which take the memories' power from that view and from the specification's 3.0 mW per envelope
 memory and 2.0 mW per other memory. The block's DRC and LVS took the memories as their LEF pins and checked nothing
 inside them. The clock latencies above end at the SRAM clock pins and do not rest on the memories' timing.

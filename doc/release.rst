@@ -1,8 +1,103 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of the pms hard macro is the block of run 025, laid out anew from the current RTL with release 1.3's flow,
+floorplan, pin plan and clock trunk. One ``make signoff`` built it from an empty build folder in a fresh checkout at
+commit 308bfd7 and ended SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, and record, which
+that run wrote), with every project check on the routed block passing. ``signoff run signoff/pms.toml --release`` on
+the same build then ended SIGNOFF PASS as well. Run 025 repeated run 024 (0f93f9d), whose synthesized database is the
+same (SHA-1 ``58f82af1``), and every database from floorplan to the final one, the netlist, the views and the clock
+and views-check reports came out the same byte for byte. The GDS and SPEF files differ only in their dates. The tag
+``v1.5`` marks the commit that records the release.
+
+Changes against release 1.3:
+
+- **STATUS register.** A read of 0x0002 returns bit c = 1 while channel c has a pulse accepted and not yet finished
+  at ``flux_code``, and zeros above bit 3. A write or a broadcast write to 0x0002 is an address error, as for ``ID``.
+  Release 1.3 answered every access of 0x0002 with an address error. The interface specification (Address map) gives
+  the read's timing against the refusal of a table access.
+- **Ring writes raced by a clk_syn reset.** A table write, to one channel, to 0xf or broadcast, and a register write
+  that has acted when the clk_syn reset reaches the ring bridge now answer what they did: performed, or busy where a
+  channel refused the write because it was pulsing. Releases 1.3 and 1.4 could answer busy with the entry written or
+  ``ERRORS`` cleared. In the bench's sweep that happened when ``rst_syn_n`` fell 9.8 to 32.3 ns after the deciding
+  clk_ring edge, and the sweep passes on this release's bridge. A refused access now changes nothing, as the interface
+  specification (Resets) states.
+- **Interface specification.** The windows of a ``STATUS`` read and of a table access are counted from the clk_ring
+  edge after the deciding one, and a table access checks two neighbouring cycles. The specification now gives the
+  reset reaction times and minimum widths, the first access after each reset, and the timing of ``ERRORS``,
+  ``cmd_ready`` and the first report word.
+- **Layout.** The new RTL's layout, with the same outline and pins. The LEF is byte for byte release 1.3's.
+
+What the chip team must read again: the six Liberty views, the GDS, the netlist and the SPEF files are new. The LEF,
+the pin table, the outline and the placement rules stand. The integration notes give run 024's figures, which run 025
+repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 021)
+     - release 1.5 (run 025)
+   * - setup slack, func SS / TT / FF (ps)
+     - +75.8 / +304.4 / +347.4
+     - +57.3 / +299.4 / +344.1
+   * - hold slack, FF / SS (ps)
+     - +3.2 / +12.7
+     - +3.5 / +14.3
+   * - clk_syn insertion at SS, derated (ps)
+     - 287.4
+     - 274.9
+   * - clk_syn skew at SS, derated (ps, clock report)
+     - 36.7
+     - 34.0
+   * - cells placed
+     - 79,052
+     - 79,094
+   * - standard-cell area (um2)
+     - 10,831.4
+     - 10,873.3
+   * - idle share
+     - 13.07%
+     - 13.24%
+   * - IR drop
+     - 0.73%
+     - 0.73%
+
+Setup at SS is 18.5 ps below release 1.3's, on a crossing from clk_seq to clk_syn (``u_cmd_intake/command[21]`` to
+``u_dispatch/start_amplitude[1]``). The SRAM-related figures remain estimates, as in release 1.3.
+
+SHA-256 of the views that run 025 built (the LEF's is release 1.3's):
+
+.. code-block:: text
+
+   f40b8c8436233c7f00c051dfd7605170296ff6b176808f932dbbd1829345833e  pms.gds
+   53120bac29fb28190648c166d04085a0b095ea566ca1c8e8ee2987a9d4908a22  pms.v
+   7503a5faf72a73f4dd6994dafb3c2daeed62475b3a2cfdaafdc7bbd1929f922e  pms_SS.spef
+   3daa812dac3b352a4e8df3ecd7a4850e9acfd985dd9846940c11706fd0d4ec7b  pms_TT.spef
+   39e2499b9ef8d4d6617f7edbc6757810e5f51d83e146cfe5508046315bcb1c1c  pms_FF.spef
+   1c05b759bacb5a82108be4d19ad792ef2553e142f2f19f15c8113e47b44f288e  pms.lef
+   f2622e37face722de807984de00d386a2cbffc842e1e22047826feb78f8c6cdf  pms_SS.lib
+   4a1cef174c7da920d93fdf04dedc51db2a386fdcea3c0239af58e88984759b5c  pms_TT.lib
+   48277086db20c9f67ff957dcf40a3a73967102daa25a1c639060ad11212612f2  pms_FF.lib
+   076f2734b81f1ca5ee77f7e3c889d334b886ec9df8933c5ba4f222a9b22fa995  pms_SS_early.lib
+   d899c0d3ffffcf38aec3e0dfe05b1eed6955d8f571ee8a4ba9453cb8a74dd599  pms_TT_early.lib
+   d26bf71d4a79b3ecccc025e43a3671d9da6fc80c1b1ee00b3ba9c9401ac8a4e0  pms_FF_early.lib
+
+Without dates (see Release 1.3 for the method):
+
+.. code-block:: text
+
+   6fa1fd3e229785a832fc1272423c4d2cb268399fc9e79007ebe91782e0b7ef8f  pms.gds, dates zeroed
+   a85906df11a9abc9bd6b2d2ebe37ed0a4d23dc6486a220d782d5c51612135151  pms_SS.spef, pms_TT.spef, pms_FF.spef, without the *DATE line
+
 Release 1.4
 -----------
+
+Release 1.4 was not signed off, and release 1.5 replaces it. The paths and targets named below are those of commit
+69d26c1.
 
 Release 1.4 of the pms hard macro is release 1.3's layout with one functional ECO, the ``STATUS`` register
 (eco/01-status-register). It is the block of run 023, one ``make signoff`` from an empty build folder in a fresh

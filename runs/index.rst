@@ -265,3 +265,26 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after each ECO route
      - 10,836
      - `023-release.rst`
+   * - 024
+     - 0f93f9d
+     - the block laid out anew from the current RTL (``STATUS`` and the ring bridge's reset mend), GDS and whole
+       sign-off, one ``make signoff`` from an empty build folder; failed only ``rebuilt`` (views not yet committed)
+       and the four-state compile (an Icarus cast rule)
+     - +57.3 (signoff slack)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,873
+     - `024-new-layout.rst`
+   * - 025
+     - 308bfd7
+     - release 1.5: run 024 repeated from an empty build folder, databases the same byte for byte, SIGNOFF PASS and
+       every project check passing; the release sign-off passed on the same build
+     - +57.3 (signoff slack)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,873
+     - `025-release.rst`
