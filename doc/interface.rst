@@ -470,9 +470,10 @@ in any combination and order. Each reset input is held low for at least 20 ns, `
        its channel refused it)
    * - ``rst_ring_n`` alone
      - ring node and the ring half of the bridge
-     - the packet passing through is lost and ``ring_out`` is 0; an access that the clk_syn side had already performed
-       stays performed; an access decided at one of the first two ``clk_ring`` edges after ``rst_ring_n`` falls may still
-       be performed, though its status is lost; the rest of the block runs on
+     - the packet passing through is lost and ``ring_out`` is 0 until the bytes that arrive after the release come out,
+       so an access that the reset interrupts is not answered, then or later; an access that the clk_syn side had
+       already performed stays performed; an access decided at one of the first two ``clk_ring`` edges after
+       ``rst_ring_n`` falls may still be performed, though its status is lost; the rest of the block runs on
 
 During a reset of ``clk_syn`` ``flux_code`` is 0 and ``flux_valid`` is 0. Tables keep their contents through every
 reset. After the reset ``flux_code`` stays 0 until it changes to the idle code of bias 0, within 64 cycles, and no

@@ -18,7 +18,8 @@ both windows.
 Bench runs
 ----------
 
-Each run is named by its plusargs. The twelve runs take about 5 s together on this machine.
+Each run is named by its plusargs. The twelve runs take 6.9 to 8.0 s together on this machine (rtl_simulation_s
+of two runs of signoff's bench check with these vectors).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,8 @@ Each run is named by its plusargs. The twelve runs take about 5 s together on th
        one; ``ERRORS`` counts and clears
    * - ``test=resets_full``
      - each reset alone with the FIFO full and a ring write in flight; the next eight pulses give sixteen correct
-       words; a ring write in the first cycle after a ring reset
+       words; a ring write in the first cycle after a ring reset; four ``ID`` reads cut off by ``rst_ring_n``
+       between their decision and their answer (below)
    * - ``test=reset_phases``
      - each reset at each of the four clk_syn phases of a clk_seq cycle with ``cmd_valid`` held high; the first access
        after each reset; ``flux_code`` held at 0 after a clk_syn reset until the idle code; ring writes decided late in
@@ -53,8 +55,9 @@ Each run is named by its plusargs. The twelve runs take about 5 s together on th
      - the second-review cases: same start cycle, spacing under 16 cycles, a pulse's own phase, a frame step inside a
        pulse, half length 0 and 1,024, a clk_syn reset while the second word of a pair waits
    * - ``test=preempt_ring``
-     - preemption in the flat and falling parts, four reports ending in one cycle, ring address errors, broadcast,
-       hop counts, cut packets
+     - preemption in the flat and falling parts, four reports ending in one cycle, ring address errors (among them a
+       settings read, write and broadcast write and three table accesses to channel N, the first channel number
+       past the last channel), broadcast, hop counts, cut packets
    * - ``test=status``
      - ``STATUS`` idle, with each channel playing alone, with all four and with two; 42 pulses, one channel at a time,
        whose busy start (T + 2) lies at every offset from -5 to +3 cycles of a read's window, first sample from -2 to
@@ -78,6 +81,14 @@ Writes raced by a clk_syn reset
    or the count again after the release and requires status 1 with the written value, or status 2 with the value
    from before the write; any other status fails. It prints how many writes it judged and how many were performed,
    and fails unless it judged all of them.
+
+Reads cut off by a clk_ring reset
+   The last part of ``test=resets_full`` sends four ``ID`` reads and lets ``rst_ring_n`` fall 3 ns after the read's
+   clk_ring edge 12, 13, 14 or 15, counted from the cycle of its first byte, and stay low for 60 ns. The synchronised
+   reset thus reaches the node after the read is decided (edge 13) and before it is answered. As for every clk_ring
+   reset, the bench requires ``ring_out`` to be 0 from the fifth clk_ring edge after the fall until the bytes that
+   arrive after the release come out, 16 cycles after it, so no answer of the cut-off read may appear. A read in the
+   first cycle after the release must be answered as usual.
 
 Mutants and coverage
 --------------------
@@ -269,6 +280,8 @@ Known gaps
 - Not tested: the partial all-channel table write that races a pulse, the window of eight ring cycles after a clk_syn
   reset in which an access may still be refused, ``ERRORS`` saturation at 65,535, and opcode bytes with bits [7:2] set.
 - The ring phase of each run is fixed in its vectors; another phase needs regenerated vectors.
+- The accesses cut off by ``rst_ring_n`` after their decision are ``ID`` reads, so no run judges whether a write cut
+  off there lands. Of the channel numbers from N to 14, reads try 4 and 5, and writes and table accesses 4 alone.
 - A ``STATUS`` read may take any of three cycles, and in simulation the design takes the first or the second, never the
   last. So a busy span whose start or end moves one cycle later fails the ``status`` run, but one that moves a cycle
   earlier passes it. A copy of the RTL whose busy span ends with the last sample's C21 tag instead of the port register

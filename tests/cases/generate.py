@@ -168,6 +168,13 @@ class Scenario:
         entry["free"] = "either" if either else "performed"
         return entry
 
+    def cut_packet(self, ring_cycle, opcode, address, value=0):
+        """A hop-0 access that a clk_ring reset, falling after byte 12 is registered and before the answer, cuts
+        off: its bytes leave as forwarded until the reset clears the line, and its status never leaves."""
+        entry = self.packet(ring_cycle, packet_bytes(opcode, address, value))
+        entry["cut"] = True
+        return entry
+
     def race(self, write, post, new, old=None, pre=None, offset_ps=0):
         """The bench requires the write to answer performed with `new` read after it, or busy with the value
         read before it (`old`, or the packet `pre`)."""
@@ -253,6 +260,14 @@ class Scenario:
                 entry["unsure"][4:12] = [0xFF] * 8
             if entry["free"] == "either":
                 entry["unsure"][12] = pm.STATUS_DONE | pm.STATUS_BUSY
+            return
+        if "cut" in entry:
+            # The bench expects 0 from the fifth clk_ring edge after the fall on, so every byte that the node may
+            # have changed (4 to 12, leaving from ring cycle + 20) must lie in that part.
+            falls = [reset["assert"] + 0.1 + 0.5 * reset["half"] for reset in self.resets if reset["which"] == RING]
+            assert any(self.ring_edge(entry["ring"] + 12) < fall < self.ring_edge(entry["ring"] + 16)
+                       for fall in falls), (self.name, "cut packet without a clk_ring reset after its decision")
+            entry["out"] = forward
             return
         first = self.ring_edge(entry["ring"])
         for reset in self.resets:
@@ -659,7 +674,8 @@ def latency_malformed(sc):
 
 
 def resets_full(sc):
-    """Each reset alone with the report FIFO full and a ring write in flight."""
+    """Each reset alone with the report FIFO full and a ring write in flight, then clk_ring resets that cut off an
+    access between its decision and its answer."""
     start = setup(sc, plain_settings())
     t = start
     for episode, which in enumerate((SYN, SEQ, RING)):
@@ -714,7 +730,20 @@ def resets_full(sc):
     sc.reset(SEQ, t + 96, t + 246, half=1)
     sc.command(t + 400, pulse(2, half=6, flat=30, base=2, amplitude=1100, phase=0x5300))
     sc.command(t + 800, pulse(1, half=6, flat=30, base=2, amplitude=1100, phase=0x1300))
-    return t + 1000
+    t += 1000
+
+    # rst_ring_n falls 3 ns after one of the clk_ring edges 12 to 15 of an ID read (byte 0 in cycle 0), so that the
+    # synchronised reset reaches the node between the read's decision (edge 13) and the edge that would write its
+    # status (edge 19). The node must come out of the reset with nothing left to answer: ring_out stays 0 until the
+    # next packet, which is read as usual.
+    for index in range(4):
+        ring = sc.ring_after(t)
+        sc.cut_packet(ring, pm.RING_READ, pm.ADDRESS_ID)
+        cycle, half = reset_grid(sc.ring_edge(ring + 12 + index) + 3)
+        sc.reset(RING, cycle, cycle + 60, half=half)
+        ring = sc.ring_sequence(sc.ring_after(cycle + 60 + 0.1 + 0.5 * half), [(pm.RING_READ, pm.ADDRESS_ID, 0)])
+        t = int(sc.ring_edge(ring + 20)) + 100
+    return t
 
 
 def reset_phases(sc):
@@ -954,6 +983,12 @@ def preempt_ring(sc):
         (pm.RING_WRITE, 0x0000, 0x1234),
         (pm.RING_READ, settings_address(0xF, "bias"), 0),
         (pm.RING_READ, settings_address(5, "bias"), 0),
+        (pm.RING_READ, settings_address(4, "bias"), 0),
+        (pm.RING_WRITE, settings_address(4, "ka"), 0x4444),
+        (pm.RING_BROADCAST, settings_address(4, "kb"), 0x4545),
+        (pm.RING_READ, table_address(pm.TABLE_SINE, 4, 0x33), 0),
+        (pm.RING_WRITE, table_address(pm.TABLE_ENVELOPE, 4, 0x21), 0x1234),
+        (pm.RING_WRITE, table_address(pm.TABLE_COEF, 4, 0x10), 0x0011_0022_0033),
         (pm.RING_READ, 0x1005, 0),
         (pm.RING_READ, table_address(pm.TABLE_COEF, 0, 0x80), 0),
         (pm.RING_READ, 0x5000, 0),
