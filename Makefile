@@ -6,11 +6,12 @@ SIGNOFF_CONFIG := signoff/pms.toml
 SIGNOFF_CORES := 8
 
 .PHONY: help test ci model-test vectors bench mutants early signoff lint four-state scan-shift power-windows \
-  gate-check gate-check-rtl block-figures routed-checks handoff
+  gate-check gate-check-rtl bench-faults block-figures routed-checks handoff
 
 help:
 	@echo "make test       what CI runs: model tests, bench and mutants, gate check, flow through global placement, early sign-off"
 	@echo "make bench      signoff's lock, design and bench checks on the RTL"
+	@echo "make bench-faults  one-line faults in copies of the RTL, each caught by its bench run"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make cts        clock trunk, regional trees and timing repair"
 	@echo "make route      global and detailed routing"
@@ -26,7 +27,7 @@ help:
 
 test: ci
 
-ci: model-test bench four-state gate-check-rtl ci-flow early check-placed
+ci: model-test bench bench-faults four-state gate-check-rtl ci-flow early check-placed
 
 # reference model
 model-test:
@@ -65,6 +66,13 @@ gate-check:
 gate-check-rtl:
 	scripts/gate_check.sh --rtl
 	scripts/gate_check.sh --self-test
+
+# one-line faults in copies of the RTL, each caught by the bench run that its
+# patch under tests/bench_faults names; the self-test's patch changes no
+# behaviour and must be reported as not caught
+bench-faults:
+	scripts/bench_faults.sh
+	scripts/bench_faults.sh --self-test
 
 # sign-off checks on the sources
 bench:

@@ -135,6 +135,21 @@ in the shared region's counter alone. In the workload the inverted compare keeps
 after the reset, so it does more than close late. Coverage reaches 99.1% of lines and 99.0% of branches and runs
 in CI with the bench and the mutants.
 
+Faults outside the draw
+   ``make bench-faults`` keeps two one-line faults that signoff's draw does not contain as patches in
+   ``tests/bench_faults/``, each marked as a deliberate test bug and applied only to a copy of the RTL under
+   ``build/``. It builds the bench from the unchanged RTL and from each copy, requires the named run to pass on the
+   first and to fail on each copy with the message that the patch gives, and runs in CI.
+
+   - ``target_bound``: the address decode takes channel N as a channel (``target <= N`` for ``target < N``).
+     ``test=preempt_ring`` fails on all six accesses to channel 4: each answers performed (status 001) where an
+     address error (004) is expected.
+   - ``pending_reset``: the ring node keeps an outstanding access through a clk_ring reset and answers it after the
+     release. ``test=resets_full`` fails on all four cut-off reads, each with a status byte (002) in an idle cycle,
+     eleven clk_ring cycles after the first edge that follows the release.
+
+   Its self-test applies a patch that changes only a comment, and requires the check to report it as not caught.
+
 Checks on the layout
 --------------------
 

@@ -73,7 +73,7 @@ written in its commit message.
 | `rtl/` | SystemVerilog, one module per file; `rtl/channel/` holds the channel datapath, `rtl/lib/` the wrappers |
 | `model/` | the Python reference model, bit-exact at the sample level |
 | `tb/` | the top-level testbench, the four-state reset bench and the macro model that the kit lacks |
-| `tests/` | model tests, and `tests/cases/` with the vectors and their generator |
+| `tests/` | model tests, `tests/cases/` with the vectors and their generator, and the deliberate faults of the gate check and of `make bench-faults` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the ORFS configuration and the Tcl scripts per stage |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
@@ -91,9 +91,10 @@ as installed with the flow, KLayout for the pictures, Python 3.11 with pytest, G
 
 ## Use
 
-    make test        # what CI runs: model tests, bench, coverage and mutants, four-state simulation,
+    make test        # what CI runs: model tests, bench, coverage and mutants, bench faults, four-state simulation,
                      # gate check on the RTL, flow through global placement, early sign-off, floorplan check
     make bench       # signoff's lock, design, bench, coverage and mutants checks on the RTL
+    make bench-faults   # one-line faults in copies of the RTL (tests/bench_faults), each caught by its bench run
     make place       # synthesis, floorplan and placement
     make cts route gds  # clock tree, routing with the hold ECO, final database and GDS of the block
     make views       # hand-off views from the routed database (build/views/)
