@@ -141,6 +141,8 @@ Faults outside the draw
    ``build/``. It builds the bench from the unchanged RTL and from each copy, requires the named run to pass on the
    first and to fail on each copy with the message that the patch gives, and runs in CI.
 
+   The figures below are from ``make bench-faults`` at 9fc3df8.
+
    - ``target_bound``: the address decode takes channel N as a channel (``target <= N`` for ``target < N``).
      ``test=preempt_ring`` fails on all six accesses to channel 4: each answers performed (status 001) where an
      address error (004) is expected.

@@ -288,3 +288,14 @@ uncertainty; before the clock tree the clocks are ideal. Area is the standard-ce
      - 0 after detailed route and after the ECO
      - 10,873
      - `025-release.rst`
+   * - 026
+     - 9fc3df8
+     - release 1.5 rebuilt under the bench's new tests (channel N, reads cut off by rst_ring_n), databases and views
+       as run 025's, SIGNOFF PASS with the record check and every project check passing
+     - +57.3 (signoff slack)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 after detailed route and after the ECO
+     - 10,873
+     - `026-bench-tests.rst`

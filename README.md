@@ -21,7 +21,9 @@ commit 69d26c1. The LEF is byte for byte release 1.3's, so the outline, the pins
 Run 025, one `make signoff` from an empty build folder in a fresh clone at commit 308bfd7, ended **SIGNOFF PASS**
 with every project check passing, and `signoff run signoff/pms.toml --release` on its build passed as well
 (runs/025). It rebuilt run 024's layout byte for byte, since the RTL change between the two commits leaves the
-synthesized database unchanged.
+synthesized database unchanged. Run 026, one `make signoff` at commit 9fc3df8, which adds bench tests of channel N
+and of accesses cut off by `rst_ring_n`, and `make bench-faults`, ended SIGNOFF PASS as well, the record check
+among its 30, with release 1.5's netlist, GDS and views (runs/026).
 
 ## Targets
 
