@@ -115,7 +115,8 @@ as installed with the flow, KLayout for the pictures, Python 3.11 with pytest, G
     make handoff     # copy the hand-off reports and views of the routed block into handoff/ and views/
 
 `build/` holds every result. It can be a link to a cache folder; every stage is redone when the content of its
-inputs changes. CI takes about 15 minutes on this machine, most of it synthesis and global placement.
+inputs changes. CI took 31 minutes at commit 9fc3df8 on the machine of run 026 (about 15 on the one before), most
+of it the bench checks, synthesis and global placement.
 
 One `make signoff` from an empty build folder takes about 105 minutes on this machine at the flow's pinned thread
 counts (run 024): 4 minutes for synthesis, 7.5 for floorplan and placement, 4.5 for the clock tree, 6.5 for global
